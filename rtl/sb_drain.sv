@@ -126,7 +126,7 @@ module sb_drain
       valid_q <= close_hit | (valid_q & ~free_hit);
       started_q <= ~close_hit & (started_q | load_hit);
       urgent_q <= (full_hit & hot_q) | (~close_hit & ~free_hit & (urgent_q | (urgent_hit & valid_q)));
-      hot_q <= (free_hit & fast_q) | (~free_hit & (hot_q | fast_hit));
+      hot_q <= (free_hit & (fast_q | run_hit)) | (~free_hit & (hot_q | fast_hit | run_hit));
       fast_q <= ~close_hit & (fast_q | fast_hit);
       landed_q <= ~close_hit & (landed_q | epoch_reached);
     end
@@ -177,6 +177,67 @@ module sb_drain
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       fast_hit[slot] = pressure_hit[slot] & (seen_level_q[slot / 32] != 2'd0) & young[slot];
+    end
+  end
+
+  // RUN OF ONE PARTITION
+  // A run is a series of writes of one partition in consecutive cycles. A long run (nine writes or more) that
+  // closes a full page and goes on into the other half makes the partition hot at once, four tuples sooner than
+  // the pressure rule above. From the eleventh tuple of a long run's page until the partition is hot, the tile
+  // also raises its flag and starts no page of a lower class, so that the return stations and the output skid
+  // have made way by the time the page closes. This lets the first page of a hot partition pass a backlog, such
+  // as the one that a flush leaves. A long run that ends at its close makes nothing hot.
+  logic [PIPES-1:0]              seen_close_q;
+  logic [PIPES-1:0][INDEX_W-1:0] run_index_q;
+  logic [PIPES-1:0][2:0]         run_length_q;   // further writes of the partition, saturating at 7
+  logic [PIPES-1:0]              run_closed_q;
+  logic [PIPES-1:0]              run_going;
+  logic [PIPES-1:0]              run_long;
+  logic                          run_flag;
+  logic [SLOTS-1:0]              run_hit;
+
+  always_ff @(posedge clk) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      seen_close_q[pipe] <= close_valid[pipe] & close_count[pipe][COUNT_W-1];
+    end
+  end
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      run_going[pipe] = seen_write_q[pipe] & (seen_index_q[pipe] == run_index_q[pipe]);
+      run_long[pipe] = run_going[pipe] & (&run_length_q[pipe]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (!rst_n || !run_going[pipe]) begin
+        run_length_q[pipe] <= '0;
+        run_closed_q[pipe] <= 1'b0;
+      end else begin
+        if (!(&run_length_q[pipe])) begin
+          run_length_q[pipe] <= run_length_q[pipe] + 1'b1;
+        end
+        run_closed_q[pipe] <= run_closed_q[pipe] | (seen_close_q[pipe] & (&run_length_q[pipe]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (seen_write_q[pipe]) begin
+        run_index_q[pipe] <= seen_index_q[pipe];
+      end
+    end
+  end
+
+  always_comb begin
+    run_flag = 1'b0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      run_flag = run_flag | (run_long[pipe] & ~hot_q[{1'(pipe), run_index_q[pipe]}] & (run_closed_q[pipe] | seen_full_soon_q[pipe]));
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      run_hit[slot] = run_long[slot / 32] & run_closed_q[slot / 32] & (run_index_q[slot / 32] == 5'(slot)) & valid_q[slot];
     end
   end
 
@@ -326,7 +387,7 @@ module sb_drain
   assign load_hit = load ? pick_q : '0;
   assign ready = valid_q & ~started_q & (landed_q | epoch_reached);
   assign urgent_ready = ready & urgent_q;
-  assign hot_coming = hot_filling | |(valid_q & at_risk & ~started_q & ~ready);
+  assign hot_coming = hot_filling | run_flag | |(valid_q & at_risk & ~started_q & ~ready);
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -483,7 +544,7 @@ module sb_drain
     end
   end
 
-  assign urgent_held = |(valid_q & hot_page) | hot_filling | hot_closing;
+  assign urgent_held = |(valid_q & hot_page) | hot_filling | hot_closing | run_flag;
 
 
 
