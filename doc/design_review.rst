@@ -17,8 +17,8 @@ The last column names the run that covers the fix:
 - the tile's global route trial (``make tile-groute``) and the floorplan check of the placed tile
   (``make tile-check``)
 
-At commit cfb0e39 every bench run passes except hot, whose long mixed window after a flush still stalls
-ingest for 5 cycles (row 4.2), and the latency and four-state tests pass. The tile's global route still
+At commit 75de4e8 every bench run passes at both levels, including the hot run's long mixed window after a
+flush (row 4.2), and the latency and four-state tests pass. The tile's global route still
 overflows its derated capacity where the logic column crosses the strip, and the detailed router clears it
 (see *Sicklebill-PRT specification*, Floorplan).
 
@@ -188,7 +188,7 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - ``rt_user[0]`` is high while the tile holds any urgent page, and each station tells the one below, from
        a flop, that an urgent page waits in it or above. A station takes such an input first, with the pages
        queued ahead of the urgent one.
-     - hot (one partition alone: 1.0000 tuples a cycle; the mixed windows are open, row 4.2)
+     - hot (one partition alone: 1.0000 tuples a cycle; the mixed windows in row 4.2)
    * - 4.1
      - A drain beat that found both output skid entries full waited in the banks' output registers. A bank's
        output follows every access and is unknown after an idle edge, so a write to that bank in the wait
@@ -208,10 +208,12 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - A partition is hot only if it refills its other half while its page is young, the flag covers only
        urgent pages of hot partitions, and urgent pages travel with their own bit and pass the round robin.
        Each tile shows the age of its oldest waiting page, and the stations serve the oldest after the urgent
-       ones, so the backlog's wait is shared across tiles. Open: the stall cycles fell from 1,361 and 1,509
-       (commit 63aa1bb) to 5 and 0 (commit cfb0e39). The 5 are the hot partition's first page after the
-       flush, which turns urgent only once the partition is seen to be hot.
-     - hot (open, listed in ``signoff/pending``)
+       ones, so the backlog's wait is shared across tiles. The stall cycles fell from 1,361 and 1,509
+       (commit 63aa1bb) to 5 and 0 (commit cfb0e39). The 5 were the hot partition's first page after the
+       flush, which turned urgent only once four tuples had reached its other half. A long run of one
+       partition through a page close now makes it hot at once, and the tile raises its flag from the
+       page's eleventh tuple (commit 75de4e8): 0 and 0.
+     - hot (windows 4 and 5: 0 stall cycles)
    * - 4.3
      - A quiet page could wait without bound, because the classes above it (pressure levels, urgent pages)
        never emptied under traffic.

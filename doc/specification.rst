@@ -314,6 +314,14 @@ half to four tuples while the page is young (see Age). A partition is hot from t
 drains without being fast, and the next full page of a hot partition is urgent from the cycle it closes. A
 flushed page is urgent only by the first rule.
 
+A partition also turns hot at once when a long run of its tuples goes through a page close. A run is a series
+of writes of one partition in one pipe in consecutive cycles, and a run is long from its ninth write. When a
+long run closes a full page and its next write goes into the other half, the partition is hot from that write,
+four tuples sooner than by the fast rule, and the closed page is at risk from then. A long run that stops at the
+close makes nothing hot, so a page written in one burst is ordered like any other. Without this rule the first
+page of a hot partition stalled its pipe behind a backlog, such as the one that a flush leaves, because the
+stations could not make way in the time left.
+
 The first rule for hot asked only for four tuples before the page drained. Under a backlog a slow partition
 reaches that too, so most partitions turned hot, every tile raised its flag, and the stations no longer told
 the hot tile apart (the hot run's long mixed windows lost 711 and 370 cycles at commit 227983d).
@@ -355,7 +363,9 @@ page and a flag that every tile raises orders nothing. The stations judge a tile
 take the pages queued ahead of the urgent one. It
 is raised from the pipe's write request as well as from the slots, so it rises at the edge at which the slot
 turns urgent, a cycle before the slot's own flag could raise it. A hot partition raises it once its current
-page holds 11 tuples, so that the stations have made way when that page closes. The flag comes from a flop.
+page holds 11 tuples, so that the stations have made way when that page closes. A long run of a partition that
+is not yet hot raises it in the same way, from the eleventh tuple of its page until the partition turns hot or
+the run stops, and meanwhile the drain starts no page of a lower class. The flag comes from a flop.
 
 **Age and next bits.** ``rt_user[49:46]`` shows the oldest age, held at 14 at most, and 15 while a page at
 risk waits and has not been started. ``rt_user[50]`` is high when
@@ -617,14 +627,14 @@ Rates
 - Two tuples a cycle into one tile, one per pipe.
 - One tuple every cycle into one partition, also with random keys on the other lanes, because the page that a
   hot partition needs back is urgent at the drain and at every return station, and the other pages leave
-  oldest first across the tiles. **Not yet met** under a standing backlog (see below).
+  oldest first across the tiles. The run rule covers the first page of a hot partition (see below).
 - An even key order that visits all 512 partitions in turn runs the egress exactly at capacity (see Drain
   table).
 - A flush marker holds every pipe for at least 32 cycles.
 
 The bench measures them in the runs below. The first column of figures is the first bench run (B1 in the run
 table), before the pressure-ordered drain, the free-list stock and the urgent flag down the return chain. The
-second is the sign-off bench (``make bench``) at commit 401c95c.
+second is the sign-off bench (``make bench``) at commit 75de4e8.
 
 .. list-table:: Rates measured by the bench
    :header-rows: 1
@@ -634,7 +644,7 @@ second is the sign-off bench (``make bench``) at commit 401c95c.
      - figure
      - goal or floor
      - first bench run
-     - commit 401c95c
+     - commit 75de4e8
    * - workload
      - tuples a cycle, random keys
      - at least 3.96
@@ -644,7 +654,7 @@ second is the sign-off bench (``make bench``) at commit 401c95c.
      - tuples a cycle, all 512 partitions in turn
      - at least 3.96
      - 2.177 (fail)
-     - **to be measured**
+     - 4.0000
    * - hot
      - tuples a cycle into one partition
      - at least 0.99, no stall
@@ -661,17 +671,10 @@ second is the sign-off bench (``make bench``) at commit 401c95c.
      - 1.732
      - 2.017
 
-**Hot is not yet met with a backlog.** In the hot run's window 4 a backlog stands from the earlier flush,
-and at exactly full rate it cannot shrink without a stall. With the oldest-first merge no page of a random
-partition stalls its pipe in that window any more, but the hot partition's first page does. It becomes
-urgent only once the partition is seen to be hot (four tuples into its other half while the page is young),
-and the path down the stations is then not clear in time. ``in_tready`` still drops in 5 of 8,197 cycles of
-that window, the first at its start, and windows 3 and 5 have no stall. The figure is from the sign-off bench
-on the change that follows commit 1582dad, where window 4 lost 409 cycles and window 3 lost 13.
-
-**Spread is not yet met.** The spread run still misses its goal at commit 401c95c. The case is being reworked,
-and its figure is to be measured again. Until then the even key order is the one rate that the bench has not
-shown.
+**Hot with a backlog.** In the hot run's window 4 a backlog stands from the earlier flush, and at exactly full
+rate it cannot shrink without a stall. Before the run rule (see Urgent rule) the hot partition's first page
+became urgent only once four tuples had reached its other half, and ``in_tready`` dropped in 5 of 8,197
+cycles of that window. With the run rule the window has no stall.
 
 
 Memories
