@@ -8,6 +8,8 @@ all: tile-place top-place
 include tools/flow.mk
 include tools/top.mk
 include tools/tests.mk
+-include tools/checks.mk
+-include tools/size.mk
 
 # MODEL AND CASES
 model:
