@@ -68,3 +68,65 @@ reset-x-fault:
 	grep -E '^FAIL reset_x \([1-9][0-9]* unknown' $$folder/reset_x.log || \
 		{ echo "reset-x-fault: no unknown control value reported, see $$folder/reset_x.log"; exit 1; }; \
 	echo "reset-x-fault: $(TESTS_RESET_X_FAULT) fails the unknown value check as expected"
+
+# TOP SCAN SHIFT
+# The top's routed netlist runs with the tile's routed netlist in its eight places. Chain j is expected to hold its
+# spine share from the top's stitching report and chain j mod 8 of each of its four tiles. The flop and latch counts
+# of both netlists must match their reports first. The test runs once for each hclk lag behind clk, in ns of the
+# 10 ns shift period: 2.5 needs the lockup latches into the hclk flops and 7.5 those out of them.
+TOP_SCAN_SHIFT ?= build/top_scan_shift
+TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_SCAN_RECORD ?= $(TOP_REPORTS)/scan_chains.txt
+TOP_SCAN_TILE_NETLIST ?= $(TILE_ROUTE_RESULTS)/6_final.v
+TOP_SCAN_TILE_RECORD ?= $(TILE_ROUTE_RESULTS)/scan_chains.txt
+TOP_SCAN_HCLK_LAGS ?= 2.5 7.5
+TOP_SCAN_FLOPS = grep -cE '^ *SDF[HL]x[0-9]_ASAP7_75t_R '
+TOP_SCAN_VT = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g'
+
+# $(1): top netlist, $(2): folder. One shell command, so that a caller can test it.
+top_scan_shift = missing=$$(for file in $(1) $(TOP_SCAN_RECORD) $(TOP_SCAN_TILE_NETLIST) $(TOP_SCAN_TILE_RECORD); do \
+		[ -s $$file ] || echo $$file; done) && \
+	{ [ -z "$$missing" ] || { echo "top scan shift: missing $$missing"; false; }; } && \
+	mkdir -p $(2) && $(TOP_SCAN_VT) $(1) > $(2)/sicklebill.v && $(TOP_SCAN_VT) $(TOP_SCAN_TILE_NETLIST) > $(2)/sb_tile.v && \
+	awk 'NR == FNR { if ($$1 == "chain") { tile[$$2] = $$4; tile_chains++ }; next } \
+		$$1 ~ /^[0-9]+$$/ { spine = $$2 + $$3 + $$4 + $$6; if (!tile_chains || !(($$1 % tile_chains) in tile)) exit 1; \
+		printf "%d %d %d %d %d %d\n", $$1, spine + $$5 * tile[$$1 % tile_chains], spine, $$2 ? 2 : 0, $$5, tile[$$1 % tile_chains] }' \
+		$(TOP_SCAN_TILE_RECORD) $(TOP_SCAN_RECORD) > $(2)/lengths.txt && \
+	spine=$$($(TOP_SCAN_FLOPS) $(2)/sicklebill.v) && tile=$$($(TOP_SCAN_FLOPS) $(2)/sb_tile.v) && \
+	latches=$$(grep -cE '^ *DLLx[0-9]_ASAP7_75t_R ' $(2)/sicklebill.v) && tiles=$$(grep -cE '^ *sb_tile ' $(2)/sicklebill.v) && \
+	chains=$$(wc -l < $(2)/lengths.txt) && \
+	spine_chained=$$(awk '{total += $$3} END {print total + 0}' $(2)/lengths.txt) && \
+	latches_chained=$$(awk '{total += $$4} END {print total + 0}' $(2)/lengths.txt) && \
+	tile_chained=$$(awk '$$1 == "chain" {total += $$4} END {print total + 0}' $(TOP_SCAN_TILE_RECORD)) && \
+	tile_latches=$$(grep -cE '^ *DLLx[0-9]_ASAP7_75t_R ' $(2)/sb_tile.v) && \
+	tile_latches_chained=$$(awk '$$1 == "chain" {total += $$6} END {print total + 0}' $(TOP_SCAN_TILE_RECORD)) && \
+	echo "top scan shift: $$chains chains, spine $$spine scan flops ($$spine_chained chained) and $$latches lockup latches ($$latches_chained chained), $$tiles tiles of $$tile scan flops ($$tile_chained chained) and $$tile_latches lockup latches ($$tile_latches_chained chained)" && \
+	[ "$$chains" -eq 16 ] && [ "$$spine" -eq "$$spine_chained" ] && [ "$$latches" -eq "$$latches_chained" ] && \
+	[ "$$tiles" -eq 8 ] && [ "$$tile" -eq "$$tile_chained" ] && [ "$$tile_latches" -eq "$$tile_latches_chained" ] && \
+	{ failed=0; for lag in $(TOP_SCAN_HCLK_LAGS); do \
+		log=$(2)/scan_shift_lag$$lag.log; status=0; \
+		$(POPPY) sim --threads $(TESTS_THREADS) --build-threads $(TESTS_THREADS) --timescale 1ns/1ps \
+			--top scan_shift_top_tb +nospecify rtl/sb_pkg.sv $(TILE_CELL_MODELS) tests/models/asap7_scan_cells.v \
+			tests/models/ICGx1_ASAP7_75t_R.v tests/models/DFFASRHQNx1_ASAP7_75t_R.v models/*.v \
+			$(2)/sb_tile.v $(2)/sicklebill.v tests/scan_shift_top_tb.sv +hclk_lag_ns=$$lag \
+			$$(awk '{printf "+length%d=%d ", $$1, $$2}' $(2)/lengths.txt) > $$log 2>&1 || status=$$?; \
+		grep -E '^(INFO|PASS|FAIL)' $$log; \
+		[ $$status -eq 0 ] && grep -q '^PASS scan_shift_top' $$log || failed=1; \
+	done; [ $$failed -eq 0 ]; }
+
+.PHONY: top-scan-shift top-scan-shift-fault
+top-scan-shift:
+	@$(call top_scan_shift,$(TOP_SCAN_NETLIST),$(TOP_SCAN_SHIFT)) \
+		|| { echo "top-scan-shift: failed, see $(TOP_SCAN_SHIFT)/scan_shift_lag*.log"; exit 1; }
+
+# The thousandth scan flop of the top's netlist lies in one chain, so exactly one chain of 16 must fail at every lag.
+top-scan-shift-fault:
+	@mkdir -p $(TOP_SCAN_SHIFT)/fault
+	awk -f tests/faults/scan_shift_break.awk $(TOP_SCAN_NETLIST) > $(TOP_SCAN_SHIFT)/fault/broken.v
+	@if $(call top_scan_shift,$(TOP_SCAN_SHIFT)/fault/broken.v,$(TOP_SCAN_SHIFT)/fault); then \
+		echo "top-scan-shift-fault: the test passed a broken chain"; exit 1; fi
+	@for lag in $(TOP_SCAN_HCLK_LAGS); do \
+		grep -q '^FAIL scan_shift_top (1 of 16 chains broken)' $(TOP_SCAN_SHIFT)/fault/scan_shift_lag$$lag.log \
+			|| { echo "top-scan-shift-fault: not exactly one chain found broken with hclk $$lag ns behind"; exit 1; }; \
+	done
+	@echo "top-scan-shift-fault: failed as expected"
