@@ -1,10 +1,10 @@
 # CLOCK BALANCE
-# Pad buffers go ahead of clock drivers until their sinks reach the latest. First each row's tap is padded by its
-# tile pins, and the base strip's by its registers, so that rows share their padding. Then each tile driver,
-# each register root of clock_trunk.tcl and each clock gate is padded by its own sinks, and last a round of
-# smaller buffers takes up what is left. A tree counts by the mean latency of its registers at the slow corner.
-# The tile views have ideal clocks inside, so the registers are balanced to the tile pins themselves; hclk has a
-# tree of its own and is left as it is.
+# Pad buffers go ahead of clock drivers until their sinks reach the latest. A tile's registers are clocked the
+# tile's own tree latency after its clock pin, so a tile pin counts with that latency added: the mean of the
+# shortest and longest clock tree paths in the tile's slow view. First the taps are padded to one arrival. Then
+# each tile driver, each register root of clock_trunk.tcl and each clock gate is padded by its own sinks, and last
+# a round of smaller buffers takes up what is left. A tree counts by the mean latency of its registers at the slow
+# corner. hclk's roots and gates are balanced among themselves in the same way.
 global trunk_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,8 +53,35 @@ proc clock_gates {net} {
   return $gates
 }
 
+# TILE LATENCY
+set tile_view ""
+foreach file $::env(LIB_FILES) {
+  if {[string match *sb_tile*slow*.lib [file tail $file]]} {
+    set tile_view $file
+  }
+}
+if {$tile_view eq ""} {
+  utl::error FLW 985 "clock balance: no slow view of sb_tile among LIB_FILES"
+}
+set view [open $tile_view]
+set text [read $view]
+close $view
+set tree_paths {}
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $kind]
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 986 "clock balance: no ${kind}_clock_tree_path in $tile_view"
+  }
+  lappend tree_paths $value
+}
+set ::tile_latency [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
+utl::info FLW 987 [format "clock balance: tile clock tree paths %.1f to %.1f ps, tile pins count %.1f ps late" \
+  {*}$tree_paths $::tile_latency]
+
 proc arrivals {pins} {
-  lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }
+  lmap pin $pins {
+    expr {[get_property [get_pins $pin] arrival_max_rise] + ([string match u_tile*/clk $pin] ? $::tile_latency : 0.0)}
+  }
 }
 
 proc mean_arrival {pins} {
@@ -136,12 +163,21 @@ proc balance {targets master} {
 }
 
 # TAPS
+# The feeds are equal only in path length. A lower part's feed turns back inside one of its segments, which is
+# then shorter, so the taps are first padded to one arrival of their own. The feeds are judged with M7's wire,
+# on which they route. With the M5 values used for the trees below, the lower taps were padded against a feed
+# that looked 60% slower than it was after routing and extraction, and the rows then spread over 130 ps.
+set_wire_rc -clock -layer M7
 set taps [dict create]
-dict set taps clk_tap_base_buffer [concat [clock_sinks [$block findNet clk_base]] [clock_sinks [$block findNet clk_base_gates]]]
-for {set row 0} {[$block findInst clk_tap_row${row}_buffer] ne "NULL"} {incr row} {
-  dict set taps clk_tap_row${row}_buffer [list u_tile[expr {2 * $row}]/clk u_tile[expr {2 * $row + 1}]/clk]
+foreach part {base row0 row1 row2 row3} {
+  if {[$block findInst clk_tap_${part}_buffer] ne "NULL"} {
+    dict set taps clk_tap_${part}_buffer [list clk_tap_${part}_buffer/Y]
+  }
 }
 set tap_pads [balance $taps [$db findMaster BUFx4_ASAP7_75t_R]]
+set tap_fine [balance $taps [$db findMaster BUFx2_ASAP7_75t_R]]
+set tap_found [latencies $taps]
+set_wire_rc -clock -layer M5
 
 # DRIVERS, ROOTS AND GATES
 set targets [dict create]
@@ -162,11 +198,28 @@ foreach part {base row0 row1 row2 row3} {
 set pads [balance $targets [$db findMaster BUFx4_ASAP7_75t_R]]
 set fine [balance $targets [$db findMaster BUFx2_ASAP7_75t_R]]
 
+# FABRIC CLOCK
+set fabric [dict create]
+set net [$block findNet clk_fabric]
+if {$net ne "NULL"} {
+  dict set fabric clk_fabric_root [clock_sinks $net]
+}
+set gates [$block findNet clk_fabric_gates]
+if {$gates ne "NULL"} {
+  foreach gate [clock_gates $gates] {
+    dict set fabric [$gate getName] [clock_sinks [[$gate findITerm GCLK] getNet]]
+  }
+}
+set pads [dict merge $pads [balance $fabric [$db findMaster BUFx4_ASAP7_75t_R]]]
+set fine [dict merge $fine [balance $fabric [$db findMaster BUFx2_ASAP7_75t_R]]]
+
 set found [latencies $targets]
 set latest [tcl::mathfunc::max {*}[dict values $found]]
 set earliest [tcl::mathfunc::min {*}[dict values $found]]
-dict for {tap count} $tap_pads {
-  utl::info FLW 984 "clock balance: $count pad buffers ahead of $tap"
+foreach tap [dict keys $taps] {
+  set count [expr {([dict exists $tap_pads $tap] ? [dict get $tap_pads $tap] : 0) + ([dict exists $tap_fine $tap] ? [dict get $tap_fine $tap] : 0)}]
+  utl::info FLW 984 [format "clock balance: %d pad buffers ahead of %s, which reaches %.1f ps on M7 wire" $count \
+    $tap [dict get $tap_found $tap]]
 }
 set all {}
 dict for {driver latency} $found {
@@ -176,6 +229,11 @@ dict for {driver latency} $found {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
     [expr {([dict exists $pads $driver] ? [dict get $pads $driver] : 0) + ([dict exists $fine $driver] ? [dict get $fine $driver] : 0)}]]
 }
-utl::info FLW 983 [format "clock balance: means within %.1f ps, tile pins and registers from %.1f to %.1f ps" \
+utl::info FLW 983 [format "clock balance: means within %.1f ps, tile registers and spine registers from %.1f to %.1f ps" \
   [expr {$latest - $earliest}] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+if {[dict size $fabric] > 0} {
+  set found [latencies $fabric]
+  utl::info FLW 988 [format "clock balance: hclk means from %.1f to %.1f ps over %d roots and gates" \
+    [tcl::mathfunc::min {*}[dict values $found]] [tcl::mathfunc::max {*}[dict values $found]] [dict size $found]]
+}
 set_dont_touch [get_cells $trunk_cells]

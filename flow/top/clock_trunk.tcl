@@ -2,10 +2,11 @@
 # clk climbs the centre of the spine from its port in buffered feeds, one to each tile row's mid-height and one to
 # the base strip. Each row's tap drives one driver beside each tile clock pin and two roots for the row's spine
 # registers: one for the registers on the clock itself and one for the clock gates. The base strip's registers
-# hang on two such roots. The tree builder then grows trees under the roots and under the clock gates alone
-# (CTS_ARGS below), and clock_balance.tcl pads the taps, drivers, roots and gates after it so that the tile pins
-# and the registers share one latency. The tree builder does not balance the trees behind the gates
-# against their parent's when it is given both, so the gates have roots of their own to be padded.
+# hang on two such roots, and hclk gets the same pair beside the register block. The tree builder then grows
+# trees under the roots and under the clock gates alone (CTS_ARGS below), and clock_balance.tcl pads the taps,
+# roots and gates after it so that the spine registers meet the tile's own registers. The tree builder does not
+# balance the trees behind the gates against their parent's when it is given both, so the gates have roots of
+# their own to be padded.
 global trunk_cells
 set trunk_cells {}
 set block [ord::get_db_block]
@@ -14,10 +15,17 @@ set db [ord::get_db]
 lassign [ord::get_die_area] die_left die_bottom die_right die_top
 set centre [expr {($die_left + $die_right) / 2}]
 
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_R]
-set root_master [$db findMaster BUFx12f_ASAP7_75t_R]
-# The placed tile's view has its clock pin on an unbuffered net of about 0.94 pF.
-set tile_master [$db findMaster BUFx24_ASAP7_75t_R]
+# The platform estimates clock wire at 51 ohm/um, about three times the M5 to M7 that the trunk and trees route
+# on, which made the tree builder and the balance below misjudge long clock nets.
+set_wire_rc -clock -layer M5
+
+# The trunk and the trees take LVT cells, which are about a fifth faster than RVT at the slow corner, because the
+# clock's insertion is over its limit. The feeds are inverter chains: an inverter stage is about half a buffer's
+# delay, and most of a feed's delay is its wire charged through the drivers, which more stages do not shorten.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set root_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set tile_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set feed_master [$db findMaster INVx13_ASAP7_75t_L]
 
 # New cells are kept from later steps once wired.
 proc add_clock_cell {master name x y input output} {
@@ -49,10 +57,11 @@ set rows [dict size $row_middle]
 
 # FEEDS
 # The port's root drives one feed for the base strip and one for each row. All feeds have the length of the climb
-# to row 3 and as many buffers, so that they give one latency at every corner: a feed to a lower part climbs
+# to row 3 and as many inverters, so that they give one latency at every corner: a feed to a lower part climbs
 # partway and turns back down to it. Padding lower taps with cells instead, as first built, matched wire delay
 # that does not shrink at the fast corner, and the registers then spread over 140 ps there. Each feed ends in a
-# tap buffer at its part, which drives the part's tile drivers and register roots.
+# tap inverter at its part, an even number of stages from the root, which drives the part's tile drivers and
+# register roots.
 set port_net [[$block findBTerm clk] getNet]
 set sinks [$port_net getITerms]
 set root_net [odb::dbNet_create $block clk_trunk_0]
@@ -77,8 +86,9 @@ dict for {row middle} $row_middle {
   dict set targets row$row [expr {$middle - 4}]
 }
 set reach [expr {[tcl::mathfunc::max {*}[dict values $targets]] - $start}]
-set stages 8
-set step [expr {$reach / $stages}]
+# The first inverter of each feed stands beside the root, so that the root drives no long wire.
+set stages 6
+set step [expr {$reach / ($stages - 1)}]
 set lane [expr {-2 * 3.0}]
 set part_nets [dict create]
 set tap_net [dict create]
@@ -88,11 +98,11 @@ dict for {part target} $targets {
   set lane [expr {$lane + 3.0}]
   set net $root_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set along [expr {$stage * $step}]
+    set along [expr {($stage - 1) * $step}]
     set y [expr {$along <= $turn - $start ? $start + $along : 2 * $turn - $start - $along}]
     set name [expr {$stage == $stages ? "clk_tap_$part" : "clk_feed_${part}_$stage"}]
     set next [odb::dbNet_create $block $name]
-    add_clock_cell $trunk_master ${name}_buffer $x $y $net $next
+    add_clock_cell $feed_master ${name}_buffer $x $y $net $next
     set net $next
   }
   dict set tap_net $part $net
@@ -144,6 +154,31 @@ dict for {name count} $moved {
   utl::info FLW 971 "clock trunk: $count sinks on $name"
 }
 
+# FABRIC CLOCK
+# hclk's registers hang on a plain root and a gates root at the middle of its sinks, beside the register block,
+# fed by one buffer there.
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_sinks [$hclk_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $hclk_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + double($x) / $dbu}]
+  set sum_y [expr {$sum_y + double($y) / $dbu}]
+}
+set fabric_x [expr {$sum_x / [llength $hclk_sinks]}]
+set fabric_y [expr {$sum_y / [llength $hclk_sinks]}]
+set fabric_feed [odb::dbNet_create $block clk_fabric_feed]
+add_clock_cell $trunk_master clk_fabric_feed_buffer $fabric_x $fabric_y $hclk_net $fabric_feed
+dict set part_nets fabric [add_roots fabric $fabric_x [expr {$fabric_y + 2}] $fabric_feed $root_master]
+foreach iterm $hclk_sinks {
+  set net [lindex [dict get $part_nets fabric] [string match ICG* [[[$iterm getInst] getMaster] getName]]]
+  $iterm disconnect
+  $iterm connect $net
+  dict incr moved [$net getName]
+}
+utl::info FLW 973 "clock trunk: [llength $hclk_sinks] hclk sinks on clk_fabric and clk_fabric_gates"
+
 # A root that was given no sink goes.
 set root_nets {}
 dict for {part nets} $part_nets {
@@ -160,9 +195,8 @@ dict for {part nets} $part_nets {
 }
 
 # TREE NETS
-# The roots, hclk, and every clock gate behind them get trees; the trunk and the tile drivers keep what is built
-# here.
-set tree_nets [list {*}$root_nets [[$block findBTerm hclk] getNet]]
+# The roots and every clock gate behind them get trees; the trunk and the tile drivers keep what is built here.
+set tree_nets $root_nets
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   foreach iterm [[lindex $tree_nets $index] getITerms] {
     set inst [$iterm getInst]
@@ -174,10 +208,10 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   }
 }
 set names [lmap net $tree_nets { $net getName }]
-utl::info FLW 972 "clock trunk: trees on [llength $names] nets, [expr {[llength $names] - [llength $root_nets] - 1}] behind clock gates"
+utl::info FLW 972 "clock trunk: trees on [llength $names] nets, [expr {[llength $names] - [llength $root_nets]}] behind clock gates"
 
 set_dont_touch [get_cells $trunk_cells]
-set_dont_touch [get_nets {clk_trunk_* clk_feed_* clk_tap_* clk_tile*}]
+set_dont_touch [get_nets {clk_trunk_* clk_feed_* clk_tap_* clk_tile* clk_fabric_feed}]
 
-set ::env(CTS_ARGS) [list -clk_nets $names -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40]
+set ::env(CTS_ARGS) [list -clk_nets $names -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40]
