@@ -26,10 +26,10 @@ model-check:
 bench: bench-top bench-tile
 
 bench-top:
-	$(SIGNOFF) run signoff/sicklebill.toml --only lock,design,bench,mutants --out build/signoff_bench_top
+	$(SIGNOFF) run signoff/sicklebill.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench_top
 
 bench-tile:
-	$(SIGNOFF) run signoff/sb_tile.toml --only lock,design,bench,mutants --out build/signoff_bench_tile
+	$(SIGNOFF) run signoff/sb_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench_tile
 
 # EARLY SIGN-OFF
 # The top is judged on its synthesised netlist, since CI places only the tile.
@@ -48,6 +48,21 @@ ci: model-check bench tile-place tile-check tile-check-bad early equiv latency l
 .PHONY: equiv
 equiv: tile-final
 	$(SIGNOFF) run signoff/sb_tile.toml --only equiv,rtl --out build/signoff_equiv_tile
+
+# SIGN-OFF
+# Both levels from their sources to GDS, then the command at each level, the tile first, and the project's own
+# checks across the levels. Every step runs, so that all misses are seen, and the target fails at the end if any
+# failed. SIGNOFF_RECORD=--record writes the command's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_CHECKS = flat-timing clock-insertion size-report top-scan-shift latency reset-x
+
+.PHONY: signoff
+signoff: tile-final tile-views tile-scan-shift top-final
+	@status=0; \
+	$(SIGNOFF) run signoff/sb_tile.toml $(SIGNOFF_RECORD) --out build/signoff_tile || status=1; \
+	$(SIGNOFF) run signoff/sicklebill.toml $(SIGNOFF_RECORD) --out build/signoff_top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # The tile's routed views and the top's routed results, gathered in build/handoff. The top has no block LEF or

@@ -1,10 +1,14 @@
 include = "signoff/sicklebill.limits.toml"
 design = "design.json"
 
+[vars]
+top_build = "build/sicklebill"
+tile_build = "build/sb_tile"
+
 [files]
-synth = "build/sicklebill/results/asap7/sicklebill/base/1_2_yosys.v"
-def = "build/sicklebill/results/asap7/sicklebill/base/6_final.def"
-gds = "build/sicklebill/results/asap7/sicklebill/base/6_final.gds"
+synth = "$top_build/results/asap7/sicklebill/base/1_2_yosys.v"
+def = "$top_build/results/asap7/sicklebill/base/6_final.def"
+gds = "$top_build/results/asap7/sicklebill/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +21,9 @@ sdc = ["constraints/sicklebill.shift.sdc"]
 # The hardened tile, by the views that the tile flow writes (one session per corner).
 [[macro]]
 name = "sb_tile"
-lef = "build/sb_tile/views/sb_tile.lef"
-gds = "build/sb_tile/views/sb_tile.gds"
-lib = { slow = "build/sb_tile/views/sb_tile_slow.lib", typical = "build/sb_tile/views/sb_tile_typical.lib", fast = "build/sb_tile/views/sb_tile_fast.lib" }
+lef = "$tile_build/views/sb_tile.lef"
+gds = "$tile_build/views/sb_tile.gds"
+lib = { slow = "$tile_build/views/sb_tile_slow.lib", typical = "$tile_build/views/sb_tile_typical.lib", fast = "$tile_build/views/sb_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
