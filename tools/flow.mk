@@ -315,6 +315,12 @@ tile-scan-shift-fault: $(TILE_ROUTE_RESULTS)/3_scan.odb
 TILE_EQ = $(TILE_BUILD)/eq
 TILE_EQ_LIBS = $(call tile_libs,SLOW)
 
+# The jobs let an x of the reference take any value (golden_x: dont_care), and the only x that this allows for is the
+# skid's read of its spare entries past the end (SV-276). Any other x, undriven net, full or parallel case, or read
+# past an end in the findings stops the reference. $(1): findings file
+tile_eq_open = awk '($$1 ~ /^(x|z|undriven|full_case|parallel_case)$$/ && $$0 != "x Index in sb_tile") || \
+	(/can pass the end/ && !/^warning rtl\/sb_drain_skid\.sv:[0-9]+: this read of spare_(data|side)_q can pass the end/)' $(1)
+
 # $(1): job name, $(2): reference, $(3): netlist, $(4): inputs held constant
 tile_eq_job = sed -e "s|@GOLDEN@|$(2)|g; s|@NETLIST@|$(3)|; s|@NAME@|$(1)|g; s|@CONSTANTS@|$(4)|; s|@THREADS@|$(TILE_THREADS)|" \
 	-e "s|@LIBS@|$$(for lib in $(TILE_EQ_LIBS); do printf "'%s', " $$lib; done | sed 's/, $$//')|" \
@@ -327,8 +333,14 @@ $(TILE_STAMPS)/eq_ref.key: tile-force
 
 $(TILE_EQ)/in/ref.v: $(TILE_STAMPS)/eq_ref.key
 	@mkdir -p $(TILE_EQ)/in
-	TMPDIR=/tmp $(GATESYN) ref --top sb_tile $(addprefix --lib ,$(TILE_EQ_LIBS)) --ignore-assertions -o $(TILE_EQ)/in/ref.v \
-		$(TILE_RTL) > $(TILE_EQ)/ref.log 2>&1 || { tail -20 $(TILE_EQ)/ref.log; exit 1; }
+	rm -f $(TILE_EQ)/ref.findings
+	TMPDIR=/tmp $(GATESYN) ref --top sb_tile $(addprefix --lib ,$(TILE_EQ_LIBS)) --ignore-assertions \
+		--findings $(TILE_EQ)/ref.findings -o $(TILE_EQ)/in/ref.v $(TILE_RTL) > $(TILE_EQ)/ref.log 2>&1 \
+		|| { tail -20 $(TILE_EQ)/ref.log; exit 1; }
+	@test -s $(TILE_EQ)/ref.findings || { echo "tile-eq: the reference wrote no findings"; rm -f $(TILE_EQ)/in/ref.v; exit 1; }
+	@$(call tile_eq_open,$(TILE_EQ)/ref.findings) > $(TILE_EQ)/ref.open; if [ -s $(TILE_EQ)/ref.open ]; then \
+		cat $(TILE_EQ)/ref.open; echo "tile-eq: the reference leaves values open beyond the skid's spare read"; \
+		rm -f $(TILE_EQ)/in/ref.v; exit 1; fi
 	TMPDIR=/tmp $(GATESYN) ref --top sb_tile $(addprefix --lib ,$(TILE_EQ_LIBS)) --ignore-assertions --remove-port scan_out \
 		-o $(TILE_EQ)/in/ref_func.v $(TILE_RTL) >> $(TILE_EQ)/ref.log 2>&1 || { tail -20 $(TILE_EQ)/ref.log; exit 1; }
 
