@@ -39,11 +39,10 @@ top-early: $(TOP_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/sicklebill.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff_early_top
 
 # CONTINUOUS INTEGRATION
-# The tile's own equivalence proofs (tile-eq, tile-eq-fault) are left out while they end inconclusive on the
-# current RTL (see the README's open items). Sign-off's equiv and rtl checks prove the tile's synthesised and
-# routed netlists equal to the RTL instead.
-ci: model-check bench tile-place tile-check tile-check-bad early equiv latency latency-fault reset-x reset-x-fault \
-	tile-scan-shift tile-scan-shift-fault
+# The tile's own equivalence proofs cover its synthesised and placed netlists, and sign-off's equiv and rtl checks
+# its routed one.
+ci: model-check bench tile-place tile-check tile-check-bad tile-eq tile-eq-fault early equiv latency latency-fault \
+	reset-x reset-x-fault tile-scan-shift tile-scan-shift-fault
 
 .PHONY: equiv
 equiv: tile-final
