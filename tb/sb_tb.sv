@@ -1566,6 +1566,85 @@ module sb_tb;
       if (first_of(0, tile) < 0 || first_of(0, tile) > first_of(6, tile))
         fail($sformatf("tile %0d: the flushed page of hot partition %0d left before that of partition %0d", tile,
                        64 * tile + 6, 64 * tile));
+
+    run_order(parity);
+  endtask
+
+  // Tuples of one partition in each test tile in turn, in beats of that partition alone, so that its pipe
+  // writes them in consecutive cycles.
+  task automatic run_beats(int parity, int local_partition, int count);
+    int partitions [$];
+    for (int tile = parity; tile < TILES; tile += 2) begin
+      repeat_partition(partitions, 64 * tile + local_partition, count);
+      partition_beats(partitions);
+    end
+  endtask
+
+  // RUN RULE AND AGE ORDER
+  // A run is long from its ninth write. Partitions 44 (pipe 0) and 3 (pipe 1) hold seven tuples and close their
+  // pages with the ninth write of a run that goes on for two tuples more, so both turn hot and their pages are
+  // at risk. Partitions 48 (pipe 0) and 49 (pipe 1) hold eight and close with the eighth write of such a run, so
+  // their pages are only urgent. They and the plain pages of 2 and 57 close some 300 cycles after the plain page
+  // of 30, which is therefore the oldest. No other partition of pipe 1 writes after the run of 3, whose page is
+  // then urgent by its own write alone.
+  // Every run here starts right after a write of another partition of its pipe. A run that follows a gap after
+  // a write of its own partition is a case of its own, which this round leaves out (see tests/README.rst).
+  localparam int RUN_LONG = 9;
+  localparam int RUN_AGE_CYCLES = 300;
+
+  task automatic run_order(int parity);
+    int partitions [$];
+    int at_risk [2] = '{44, 3};
+    int younger [4] = '{48, 49, 2, 57};
+    int oldest;
+
+    hold_with_blockers(parity);
+    tile_partitions(partitions, parity, 30, PAGE_TUPLES);
+    partition_beats(partitions);
+
+    // The four partitions alternate on each pipe, so that none of them starts a run here.
+    for (int tile = parity; tile < TILES; tile += 2)
+      for (int i = 0; i < PAGE_TUPLES - RUN_LONG + 1; i++) begin
+        partitions.push_back(64 * tile + 48);
+        partitions.push_back(64 * tile + 49);
+        if (i < PAGE_TUPLES - RUN_LONG) begin
+          partitions.push_back(64 * tile + 44);
+          partitions.push_back(64 * tile + 3);
+        end
+      end
+    partition_beats(partitions);
+    wait_ingest_idle();
+    wait_cycles(RUN_AGE_CYCLES);
+
+    tile_partitions(partitions, parity, 2, PAGE_TUPLES);
+    tile_partitions(partitions, parity, 57, PAGE_TUPLES);
+    partition_beats(partitions);
+    run_beats(parity, 48, RUN_LONG - 1 + 2);
+    run_beats(parity, 49, RUN_LONG - 1 + 2);
+    run_beats(parity, 44, RUN_LONG + 2);
+    run_beats(parity, 3, RUN_LONG + 2);
+    wait_ingest_idle();
+    wait_cycles(100);
+    if (page_beat != 0 || pending_pages == 0 || eg_tvalid !== 1'b1)
+      fail("run order: egress was not held with pages waiting");
+
+    // Pages at risk first, then the oldest page, then the rest.
+    release_egress();
+    for (int tile = parity; tile < TILES; tile += 2) begin
+      oldest = first_of(30, tile);
+      foreach (at_risk[i])
+        if (first_of(at_risk[i], tile) < 0 || first_of(at_risk[i], tile) > oldest)
+          fail($sformatf("tile %0d: the page closed by the ninth write of a run of partition %0d left after the older plain page of partition %0d",
+                         tile, 64 * tile + at_risk[i], 64 * tile + 30));
+      foreach (younger[i])
+        if (first_of(younger[i], tile) < 0 || first_of(younger[i], tile) < oldest)
+          fail($sformatf("tile %0d: the page of partition %0d left before the older plain page of partition %0d", tile,
+                         64 * tile + younger[i], 64 * tile + 30));
+    end
+
+    // The tuples beyond the runs go out as flushed pages.
+    marker_beat();
+    wait_drained(1'b0);
   endtask
 
   // In each tile in turn, pipe 0 alternates between indices a and a + 1 and pipe 1 between a - 4 and a - 3.
