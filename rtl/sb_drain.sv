@@ -191,6 +191,7 @@ module sb_drain
   logic [PIPES-1:0][INDEX_W-1:0] run_index_q;
   logic [PIPES-1:0][2:0]         run_length_q;   // further writes of the partition, saturating at 7
   logic [PIPES-1:0]              run_closed_q;
+  logic [PIPES-1:0]              run_live_q;     // the pipe wrote in the cycle before
   logic [PIPES-1:0]              run_going;
   logic [PIPES-1:0]              run_long;
   logic                          run_flag;
@@ -204,8 +205,16 @@ module sb_drain
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      run_going[pipe] = seen_write_q[pipe] & (seen_index_q[pipe] == run_index_q[pipe]);
+      run_going[pipe] = seen_write_q[pipe] & run_live_q[pipe] & (seen_index_q[pipe] == run_index_q[pipe]);
       run_long[pipe] = run_going[pipe] & (&run_length_q[pipe]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_live_q <= '0;
+    end else begin
+      run_live_q <= seen_write_q;
     end
   end
 
