@@ -13,7 +13,7 @@ TOP_RTL ?= rtl/sb_pkg.sv rtl/sicklebill.sv
 # ORFS stages run in laypnr. Libraries and barred cells for synthesis come from the same settings.
 TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TOP_TILE_VIEWS) NUM_CORES=$(TOP_THREADS) \
-  OPENROAD_EXE=$(shell command -v laypnr) SKIP_REPORT_METRICS=1
+  OPENROAD_EXE=$(shell command -v laypnr) SKIP_REPORT_METRICS=1 PRE_GLOBAL_ROUTE_TCL=$(abspath tools/top_route.tcl)
 top_orfs_value = $(shell $(TOP_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 top_def = ODB_FILE=$(TOP_RESULTS)/$(1).odb DEF_FILE=$(TOP_RESULTS)/$(1).def laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl \
   > $(TOP_WORK)/logs/asap7/sicklebill/base/$(1)_def.log 2>&1
@@ -38,7 +38,7 @@ $(eval $(call top_stamp,floorplan,flow/top/layer_rc.tcl flow/top/pins.tcl flow/t
 $(eval $(call top_stamp,place,constraints/sicklebill.func.sdc constraints/sicklebill.flow.sdc flow/top/port_buffers.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl,$(call top_settings,CLOCK TREE)))
 $(eval $(call top_stamp,groute,flow/top/groute.tcl,))
 $(eval $(call top_stamp,cts,flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl /opt/signoff/sdc.tcl,$(call top_settings,ROUTING)))
-$(eval $(call top_stamp,route,flow/top/route_ndr.tcl,$(call top_settings,FINISHING)))
+$(eval $(call top_stamp,route,flow/top/route_ndr.tcl tools/top_route.tcl,$(call top_settings,FINISHING)))
 $(eval $(call top_stamp,final,flow/sicklebill/config.mk,))
 $(eval $(call top_stamp,report,flow/top/report.tcl flow/top/image.tcl,))
 
