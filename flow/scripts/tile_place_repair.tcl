@@ -1,3 +1,20 @@
+# PORT BUFFERS
+# Timing repair once removed the input buffer of rt_ready, which left the port on a logic gate. The buffers that
+# placement put on the ports stay.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Port buffers: [llength $port_buffers] kept from repair."
+
 # TIMING REPAIR
 # Setup is repaired at placement against the slow corner. Hold waits for the clock tree. The flow's detailed
 # placement step does not bar cells, so the list is given again before the repair.

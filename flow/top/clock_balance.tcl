@@ -1,10 +1,11 @@
 # CLOCK BALANCE
 # Pad buffers go ahead of clock drivers until their sinks reach the latest. A tile's registers are clocked the
 # tile's own tree latency after its clock pin, so a tile pin counts with that latency added: the mean of the
-# shortest and longest clock tree paths in the tile's slow view. First the taps are padded to one arrival. Then
-# each tile driver, each register root of clock_trunk.tcl and each clock gate is padded by its own sinks, and last
-# a round of smaller buffers takes up what is left. A tree counts by the mean latency of its registers at the slow
-# corner. hclk's roots and gates are balanced among themselves in the same way.
+# shortest and longest clock tree paths in the tile's slow view. Each tile driver, each register root of
+# clock_trunk.tcl and each clock gate is padded by its own sinks, and last a round of smaller buffers takes up what
+# is left. A tree counts by the mean latency of its registers at the slow corner, after its part's tap. The feeds
+# to the taps are made equal in length by the router instead. hclk's roots and gates are balanced among
+# themselves in the same way.
 global trunk_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -89,11 +90,19 @@ proc mean_arrival {pins} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# A target counts from the output of its part's tap (or of hclk's feed), so that the estimate of the feeds, which
+# is far off on their long wires, does not enter the balance.
+set ::reference [dict create]
+
 proc latencies {targets} {
   estimate_parasitics -placement
   set found [dict create]
   dict for {driver pins} $targets {
-    dict set found $driver [mean_arrival $pins]
+    set start 0.0
+    if {[dict exists $::reference $driver]} {
+      set start [get_property [get_pins [dict get $::reference $driver]] arrival_max_rise]
+    }
+    dict set found $driver [expr {[mean_arrival $pins] - $start}]
   }
   return $found
 }
@@ -162,37 +171,23 @@ proc balance {targets master} {
   return $pads
 }
 
-# TAPS
-# The feeds are equal only in path length. A lower part's feed turns back inside one of its segments, which is
-# then shorter, so the taps are first padded to one arrival of their own. The feeds are judged with M7's wire,
-# on which they route. With the M5 values used for the trees below, the lower taps were padded against a feed
-# that looked 60% slower than it was after routing and extraction, and the rows then spread over 130 ps.
-set_wire_rc -clock -layer M7
-set taps [dict create]
-foreach part {base row0 row1 row2 row3} {
-  if {[$block findInst clk_tap_${part}_buffer] ne "NULL"} {
-    dict set taps clk_tap_${part}_buffer [list clk_tap_${part}_buffer/Y]
-  }
-}
-set tap_pads [balance $taps [$db findMaster BUFx4_ASAP7_75t_R]]
-set tap_fine [balance $taps [$db findMaster BUFx2_ASAP7_75t_R]]
-set tap_found [latencies $taps]
-set_wire_rc -clock -layer M5
-
 # DRIVERS, ROOTS AND GATES
 set targets [dict create]
 for {set number 0} {$number < 8} {incr number} {
   dict set targets clk_tile${number}_driver [list u_tile$number/clk]
+  dict set ::reference clk_tile${number}_driver clk_tap_row[expr {$number / 2}]_buffer/Y
 }
 foreach part {base row0 row1 row2 row3} {
   set net [$block findNet clk_$part]
   if {$net ne "NULL"} {
     dict set targets clk_${part}_root [clock_sinks $net]
+    dict set ::reference clk_${part}_root clk_tap_${part}_buffer/Y
   }
   set gates [$block findNet clk_${part}_gates]
   if {$gates eq "NULL"} continue
   foreach gate [clock_gates $gates] {
     dict set targets [$gate getName] [clock_sinks [[$gate findITerm GCLK] getNet]]
+    dict set ::reference [$gate getName] clk_tap_${part}_buffer/Y
   }
 }
 set pads [balance $targets [$db findMaster BUFx4_ASAP7_75t_R]]
@@ -203,11 +198,13 @@ set fabric [dict create]
 set net [$block findNet clk_fabric]
 if {$net ne "NULL"} {
   dict set fabric clk_fabric_root [clock_sinks $net]
+  dict set ::reference clk_fabric_root clk_fabric_feed_buffer/Y
 }
 set gates [$block findNet clk_fabric_gates]
 if {$gates ne "NULL"} {
   foreach gate [clock_gates $gates] {
     dict set fabric [$gate getName] [clock_sinks [[$gate findITerm GCLK] getNet]]
+    dict set ::reference [$gate getName] clk_fabric_feed_buffer/Y
   }
 }
 set pads [dict merge $pads [balance $fabric [$db findMaster BUFx4_ASAP7_75t_R]]]
@@ -216,11 +213,6 @@ set fine [dict merge $fine [balance $fabric [$db findMaster BUFx2_ASAP7_75t_R]]]
 set found [latencies $targets]
 set latest [tcl::mathfunc::max {*}[dict values $found]]
 set earliest [tcl::mathfunc::min {*}[dict values $found]]
-foreach tap [dict keys $taps] {
-  set count [expr {([dict exists $tap_pads $tap] ? [dict get $tap_pads $tap] : 0) + ([dict exists $tap_fine $tap] ? [dict get $tap_fine $tap] : 0)}]
-  utl::info FLW 984 [format "clock balance: %d pad buffers ahead of %s, which reaches %.1f ps on M7 wire" $count \
-    $tap [dict get $tap_found $tap]]
-}
 set all {}
 dict for {driver latency} $found {
   set times [arrivals [dict get $targets $driver]]
