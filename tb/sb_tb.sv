@@ -1587,8 +1587,9 @@ module sb_tb;
   // their pages are only urgent. They and the plain pages of 2 and 57 close some 300 cycles after the plain page
   // of 30, which is therefore the oldest. No other partition of pipe 1 writes after the run of 3, whose page is
   // then urgent by its own write alone.
-  // Every run here starts right after a write of another partition of its pipe. A run that follows a gap after
-  // a write of its own partition is a case of its own, which this round leaves out (see tests/README.rst).
+  // Partition 48 is the last to write on pipe 0 before the wait, and its run is the pipe's next write, so the
+  // run must start afresh after the idle cycles although the partition is the same. Every other run starts
+  // right after a write of another partition of its pipe.
   localparam int RUN_LONG = 9;
   localparam int RUN_AGE_CYCLES = 300;
 
@@ -1602,7 +1603,8 @@ module sb_tb;
     tile_partitions(partitions, parity, 30, PAGE_TUPLES);
     partition_beats(partitions);
 
-    // The four partitions alternate on each pipe, so that none of them starts a run here.
+    // The four partitions alternate on each pipe, so that none of them starts a run here, and 48 and 49 write
+    // last.
     for (int tile = parity; tile < TILES; tile += 2)
       for (int i = 0; i < PAGE_TUPLES - RUN_LONG + 1; i++) begin
         partitions.push_back(64 * tile + 48);
@@ -1616,10 +1618,10 @@ module sb_tb;
     wait_ingest_idle();
     wait_cycles(RUN_AGE_CYCLES);
 
+    run_beats(parity, 48, RUN_LONG - 1 + 2);
     tile_partitions(partitions, parity, 2, PAGE_TUPLES);
     tile_partitions(partitions, parity, 57, PAGE_TUPLES);
     partition_beats(partitions);
-    run_beats(parity, 48, RUN_LONG - 1 + 2);
     run_beats(parity, 49, RUN_LONG - 1 + 2);
     run_beats(parity, 44, RUN_LONG + 2);
     run_beats(parity, 3, RUN_LONG + 2);
