@@ -181,14 +181,27 @@ tile-grt: $(TILE_ROUTE_RESULTS)/5_1_grt.odb
 
 # DETAILED ROUTE
 # Detailed routing with antenna repair, then filler cells.
+# The routed database is then repaired on its extracted parasitics (routed_repair.tcl), with hold held 10 ps clear
+# because hold inside the tile reads some 5 ps worse when the top is timed flat. The database before the repair is
+# kept as 5_route_unrepaired.odb.
+TILE_REPAIR_SETUP_MARGIN = 5
+TILE_REPAIR_HOLD_MARGIN = 10
+
 $(TILE_STAMPS)/route.key: $(TILE_ROUTE_RESULTS)/5_1_grt.odb tile-force
-	$(call tile_key,$@,$(TILE_STAMPS)/grt.key,$$($(LAYPNR) -version))
+	$(call tile_key,$@,$(TILE_STAMPS)/grt.key tools/routed_repair.tcl,$$($(LAYPNR) -version) \
+		$(TILE_REPAIR_SETUP_MARGIN) $(TILE_REPAIR_HOLD_MARGIN))
 
 $(TILE_ROUTE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.key
-	rm -f $@
+	rm -f $@ $(TILE_ROUTE_RESULTS)/5_route_unrepaired.odb
 	@$(tile_grt_overflow)
 	$(TILE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -c '^violation type' $(TILE_ROUTE_REPORTS)/5_route_drc.rpt | sed 's/^/tile-route: router violations /' || true
+	mv $@ $(TILE_ROUTE_RESULTS)/5_route_unrepaired.odb
+	$(TILE_ORFS_ROUTE) run RUN_SCRIPT=$(abspath tools/routed_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
+		REPAIR_INPUT=5_route_unrepaired.odb REPAIR_SETUP_MARGIN=$(TILE_REPAIR_SETUP_MARGIN) \
+		REPAIR_HOLD_MARGIN=$(TILE_REPAIR_HOLD_MARGIN)
+	@grep '^routed repair:' $(TILE_ROUTE_LOGS)/5_4_repair.log
+	@test -f $@ || { echo "tile-route: the routed repair wrote no database"; exit 1; }
 
 .PHONY: tile-route
 tile-route: $(TILE_ROUTE_RESULTS)/5_route.odb

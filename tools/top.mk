@@ -4,6 +4,8 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/sicklebill/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/sicklebill/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_THREADS ?= 4
+TOP_REPAIR_SETUP_MARGIN = 5
+TOP_REPAIR_HOLD_MARGIN = 10
 TOP_CONFIG ?= $(abspath flow/sicklebill/config.mk)
 TOP_TILE_VIEWS ?= $(abspath build/sb_tile/views)
 # The spine's sources: the package and the top, with every other module found by its file name in rtl/. The
@@ -38,7 +40,7 @@ $(eval $(call top_stamp,floorplan,flow/top/layer_rc.tcl flow/top/pins.tcl flow/t
 $(eval $(call top_stamp,place,constraints/sicklebill.func.sdc constraints/sicklebill.flow.sdc flow/top/port_buffers.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl,$(call top_settings,CLOCK TREE)))
 $(eval $(call top_stamp,groute,flow/top/groute.tcl,))
 $(eval $(call top_stamp,cts,flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl /opt/signoff/sdc.tcl,$(call top_settings,ROUTING)))
-$(eval $(call top_stamp,route,flow/top/route_ndr.tcl tools/top_route.tcl,$(call top_settings,FINISHING)))
+$(eval $(call top_stamp,route,flow/top/route_ndr.tcl tools/top_route.tcl tools/routed_repair.tcl,$(call top_settings,FINISHING) $(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN)))
 $(eval $(call top_stamp,final,flow/sicklebill/config.mk,))
 $(eval $(call top_stamp,report,flow/top/report.tcl flow/top/image.tcl,))
 
@@ -90,6 +92,8 @@ $(TOP_RESULTS)/4_cts.def: $(TOP_RESULTS)/3_6_place_repair_timing.def $(TOP_STAMP
 # its last update after repair left it, overflows by no more than TOP_OVERFLOW_LIMIT. The router writes a report
 # only when something overflows, so the old ones go first, and the newest one counts; an update that
 # clears the overflow writes none, which leaves the earlier report to count.
+# The routed database is then repaired on its extracted parasitics (routed_repair.tcl), which keeps the one before
+# as 5_route_unrepaired.odb.
 TOP_CONGESTION = $(addprefix $(TOP_REPORTS)/congestion,.rpt _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt)
 top-route: $(TOP_RESULTS)/5_route.def
 
@@ -101,6 +105,12 @@ $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/4_cts.def $(TOP_STAMPS)/route.md5
 	  echo "top-route: global route overflow $${overflow:-0} ($${report:-no report}), limit $(TOP_OVERFLOW_LIMIT)"; \
 	  [ "$${overflow:-0}" -le $(TOP_OVERFLOW_LIMIT) ]
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unrepaired.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/routed_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
+	  REPAIR_INPUT=5_route_unrepaired.odb REPAIR_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) \
+	  REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN)
+	@grep '^routed repair:' $(TOP_WORK)/logs/asap7/sicklebill/base/5_4_repair.log
+	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-route: the routed repair wrote no database"; exit 1; }
 	$(call top_def,5_route)
 
 # FINISHING
