@@ -35,11 +35,14 @@ set_input_delay {*}$outside -max 350 [get_ports {bc_valid bc_mask[*] bc_part[*] 
 set_input_delay {*}$outside -min 0 [get_ports {bc_valid bc_mask[*] bc_part[*] bc_tuple[*] bc_flush}]
 
 # RETURN
-set_input_delay {*}$outside -max 300 [get_ports rt_ready]
+# Revised from 300 ps, since rt_ready reached the pin 327 ps after the mean arrival in flat timing (S-F6).
+set_input_delay {*}$outside -max 350 [get_ports rt_ready]
 set_input_delay {*}$outside -min 0 [get_ports rt_ready]
 
 # REFILL
-set_input_delay {*}$outside -max 350 [get_ports {rf_valid rf_data[*]}]
+# Revised from 350 ps, since the refill words reached the pins 571 ps after the mean arrival in flat timing (S-F6),
+# and they go straight into a register.
+set_input_delay {*}$outside -max 600 [get_ports {rf_valid rf_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rf_valid rf_data[*]}]
 
 # RESET

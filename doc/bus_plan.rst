@@ -371,30 +371,57 @@ placement run counts them.
 Revision from flat timing
 =========================
 
-We revise the tile port budgets once, from the flat timing of the placed top with its tiles and extracted
-parasitics. The figures below will be filled from that run.
+We revise the tile port budgets once, from the flat timing of the routed top with its eight routed tiles and
+their extracted parasitics (S-F6, commit c7a858c, slow corner, functional mode). For each group of tile ports the
+worst path that crosses it was traced, and the time at which it reaches the tile pin (inputs) or leaves the
+tile (outputs) is given from the mean register arrival of the flat design, 671.0 ps. The slack is that of the
+whole path, from a spine register to a tile register or back.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 30 14 32 24
 
    * - ports
      - planned (ps)
-     - flat timing
+     - flat timing (time at the pin, slack)
      - revised (ps)
    * - ``bc_*`` inputs
      - 350
-     - not yet run
-     - not yet run
+     - 318, +21.8 ps
+     - 350
    * - ``rt_ready``
      - 300
-     - not yet run
-     - not yet run
-   * - ``rf_*``, ``rst_n``, scan inputs
+     - 327, +97.5 ps
      - 350
-     - not yet run
-     - not yet run
-   * - outputs
+   * - ``rf_valid``, ``rf_data``
+     - 350
+     - 571, +52.2 ps
+     - 600
+   * - ``rst_n``
+     - 350
+     - 331, +42.2 ps
+     - 350
+   * - ``rt_*`` outputs
      - 300
-     - not yet run
-     - not yet run
+     - 261, +29.3 ps
+     - 300
+   * - ``bc_credit``
+     - 300
+     - 218, +45.4 ps
+     - 300
+   * - ``fl_pop``
+     - 300
+     - 205, +107.4 ps
+     - 300
+   * - ``tile_ready``, ``flush_done``
+     - 300
+     - +37.9 ps
+     - 300
+
+Every crossing path meets with some slack, so no budget is cut. ``rt_ready`` and the refill words reach the
+tiles later than planned: ``rt_ready`` from the station's ready register through its tap, and the refill words
+from the refill chain's row register, which sits in the base strip for the lower rows. Both enter a tile
+register with little logic before it, so their budgets rise to 350 and 600 ps, which still leaves 74 and 23 ps in
+the tile by the slacks above. The others keep their plan. The tile's constraints and its sign-off configuration
+carry the revised figures. Note that the flat design's mean arrival counts the tiles' own registers, about
+30 ps later than the spine's, so the times at the pin are a little early against the tile's own reference.

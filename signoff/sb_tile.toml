@@ -17,8 +17,8 @@ sdc = ["constraints/sb_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/sb_tile.shift.sdc"]
 
-# Port budgets from the bus plan, Tile port budgets: inputs as arrival at the pin, outputs as the outside delay
-# 888 - 30 - 300 ps (shift mode: 10,000 - 30 - 300 ps).
+# Port budgets from the bus plan, Tile port budgets, as revised from flat timing: inputs as arrival at the pin,
+# outputs as the outside delay 888 - 30 - 300 ps (shift mode: 10,000 - 30 - 300 ps).
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -33,13 +33,13 @@ output_ns = [0.0, 0.558]
 [[timing.port]]
 name = "rt_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.558]
 
 [[timing.port]]
 name = "rf_*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "rst_n"
