@@ -387,7 +387,7 @@ tile-eq: $(TILE_EQ)/synth.pass $(TILE_EQ)/place.pass
 # The synthesised netlist with one gate changed must be found unequal (exit 1), not merely fail to run.
 .PHONY: tile-eq-fault
 tile-eq-fault: $(TILE_EQ)/synth.pass
-	sed -f tests/faults/sb_tile_eq_gate.sed $(TILE_EQ)/in/synth.v > $(TILE_EQ)/in/fault.v
+	awk -f tests/faults/sb_tile_eq_gate.awk $(TILE_EQ)/in/synth.v $(TILE_EQ)/in/synth.v > $(TILE_EQ)/in/fault.v
 	@changed=$$(diff $(TILE_EQ)/in/synth.v $(TILE_EQ)/in/fault.v | grep -c '^>'); [ "$$changed" -eq 1 ] || \
 		{ echo "tile-eq-fault: the edit changed $$changed lines, not one gate"; exit 1; }
 	@$(call tile_eq_job,fault,ref.v,fault.v,)
