@@ -723,8 +723,38 @@ tiles of each row. The die follows from the tile::
    width  = 2 x 181.44 + 64 (spine) + channels
    height = 40 (base strip) + 4 x 218.16 + 3 x 10 + margins
 
-The height is about 943 um and the width a little over 430 um, about 1:2.2. The outline is fixed at RTL
-freeze, from the tile as it then stands.
+The height is about 943 um and the width a little over 430 um, about 1:2.2.
+
+.. image:: images/sb_tile_place.png
+   :width: 300
+   :alt: placed tile
+
+The placed tile (T-F6, commit f134654), shown with the spine edge on the left: the logic column with the free
+list and the tail tables, and the pool's two rows of mirrored bank pairs on the right.
+
+**Outline at RTL freeze.** The RTL is frozen at commit d9fce72 (see Size). The tile placed at that commit
+(T-F4) fills 53.93% of its 177.984 x 213.840 um core with cells, taps and macros. At 52% and the same aspect
+the core is 181.440 x 217.992 um, and with the present margins the tile is 184.896 x 222.480 um (107 sites
+wide). The die then follows from the formula above as the top's floorplan computes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area
+   * - tile
+     - 184.896
+     - 222.480
+     - 41,136 um2
+   * - die
+     - 438.912
+     - 970.380
+     - 0.4259 mm2, 1:2.21
+
+The channels between tile rows are 10.032 um. The layouts of this pass still use the tile of 181.44 x
+218.16 um and the die of 432.0 x 953.37 um; the derived outline is for the next pass.
 
 .. list-table::
    :header-rows: 1
@@ -929,6 +959,39 @@ registers agree within 23 ps. On the placed tile's views, whose clock pin is an 
 0.94 pF, that gave about 1.3 ns of latency at the slow corner and tile clock pin slews of 0.78 to 1.02 ns
 (S-F1). Neither meets the budgets above, and the top's tree is built again on the routed tile's views.
 
+**As built in the second pass.** A tile's registers are clocked the tile's own tree latency after its clock
+pin, so the top counts a tile pin with the mean of the shortest and longest clock tree paths in the tile's slow
+view and no longer pads the tile drivers to the spine registers. The feeds are LVT inverter chains (six
+``INVx13`` stages, the first beside the port's root buffer) on M5 to M7 at four times the width and twice the
+spacing, the router makes every feed segment as long as the longest, and every tile driver, register root and
+clock gate is padded from its own tap. ``hclk``'s plain and gated registers hang on roots of their own. The
+project's clock check on the routed top with its eight routed tiles (S-F6, commit c7a858c) measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - tile clock pins
+     - 433 to 469 ps
+     - 319 to 349 ps
+   * - ``clk`` insertion, latest and earliest sink
+     - 768 ps, 634 ps
+     - 566 ps, 439 ps
+   * - ``clk`` skew, latest minus earliest
+     - 134 ps
+     - 127 ps
+   * - ``hclk`` skew
+     - 2.2 ps
+     - 5.2 ps
+
+The insertion misses the 590 ps limit by 178 ps and the skew its 100 ps by 34 ps. The climb to row 3 alone
+takes about 330 ps at the slow corner on the widest M7 wire that buffer chains were timed on, the trees under
+the spine's clock gates are about 380 ps deep, and the tile's own tree spans 190 to 304 ps (T-F5, 115 ps of
+spread in the tile alone). Neither the 300 ps at the top nor the 250 ps in the tile is met, and the 590 ps
+limit does not appear reachable with this floorplan and these trees (see the run record of S-F3 to S-F6).
+
 
 Scan and clock gating
 =====================
@@ -1067,17 +1130,29 @@ which among them tolerates bursts aimed at one tile best.
 
    * - level
      - synthesis
-     - placement
+     - placement and routing (logic cells, without taps, tie and fill)
      - run
    * - tile (``sb_tile``)
-     - 38,346
-     - 46,923 with taps after placement, 63,980 standard cells after routing (T-F2)
-     - ``make tile-synth`` at 888 ps, slow corner, ``make tile-place`` and ``make tile-final``, commit cfb0e39
+     - 39,152, of them 14,206 registers
+     - 47,752 placed, 55,202 routed (T-F4)
+     - ``make tile-synth``, ``make size-report``, commit d9fce72
    * - spine (``sicklebill`` without tiles)
-     - 40,102 (commit cfb0e39)
-     - not yet measured
-     - ``make top-synth``, with the tiles as blocks
+     - 40,208, of them 13,548 registers
+     - 75,924 routed (S-F5)
+     - ``make top-synth``, ``make size-report``, commit d9fce72
    * - block (eight tiles and the spine)
-     - 346,870
-     - not yet measured
-     - sum of the two
+     - 353,424
+     - 517,540 routed, with 88 macros
+     - sum of the levels
+
+The routed block holds 1,596,847 standard cells in all, of which 1,079,307 are taps, tie cells and fill. Hold
+buffers, scan hold buffers, clock buffers and the trunk's repeaters make most of the growth from synthesis to
+routing.
+
+**RTL freeze.** The RTL is frozen at commit d9fce72. The last changes before it were the run rule for hot
+partitions (commit 75de4e8, for the hot run's stall after a flush) and the restart of a run after a gap (commit
+d9fce72, for a probe of the drain order that counted a run one write long). From here on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit message. One such reason stands already:
+a probe of the hot run with a third long window, on partition 448 after partitions 449 and 1, stops ingest for
+12 of 8,204 cycles, and one with the windows of 448 and 449 stops it for 42 of 8,234 cycles in 449's (see
+*Tests*, Runs).

@@ -172,6 +172,69 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 1 (before detailed route)
      - 0
      - 432.0 x 953.4 um
+   * - T-F3
+     - sb_tile
+     - routed, GDS, full sign-off (75de4e8)
+     - +18.95
+     - 0
+     - +9.33 (FF)
+     - 138 (derated)
+     - 0
+     - 181.4 x 218.2 um, 53.9%
+   * - S-F3
+     - sicklebill
+     - routed, GDS (75de4e8, T-F3 views), flat timing
+     - -49.17 (flat)
+     - -10,782 (flat)
+     - -33.87 (SS), -21.60 (FF)
+     - 1 (before detailed route)
+     - 0
+     - 432.0 x 953.4 um
+   * - S-F4
+     - sicklebill
+     - routed, GDS (75de4e8, T-F3 views), flat timing, full sign-off
+     - -30.37 (flat)
+     - -6,111 (flat)
+     - -39.31 (SS), -5.73 (FF)
+     - 0
+     - 0
+     - 432.0 x 953.4 um
+   * - T-F4
+     - sb_tile
+     - routed, GDS (d9fce72)
+     - -50.32
+     - -5,757
+     - +9.36 (FF)
+     - 108 (derated)
+     - 0
+     - 181.4 x 218.2 um, 53.9%
+   * - S-F5
+     - sicklebill
+     - routed, GDS (d9fce72, T-F4 views), flat timing
+     - -50.32 (flat, in the tiles)
+     - -29,295 (flat)
+     - +6.75 (SS), -30.62 (FF)
+     - 0
+     - 0
+     - 432.0 x 953.4 um
+   * - T-F5
+     - sb_tile
+     - routed, repaired on the routed database, GDS (c7a858c)
+     - +4.36
+     - 0
+     - +13.97 (FF)
+     - 108 (derated)
+     - 0
+     - 181.4 x 218.2 um, 53.9%
+   * - S-F6
+     - sicklebill
+     - routed, repaired, GDS (c7a858c, T-F5 views), flat timing
+     - -40.46 (flat)
+     - -9,477 (flat)
+     - -18.26 (SS), -19.95 (FF)
+     - 0
+     - 0
+     - 432.0 x 953.4 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -183,3 +246,5 @@ Each run that decided something has a record of its own in this folder, titled b
 - B2 and B3, throughput closed and the even key order
 - T-F1, the tile's first pass to GDS and sign-off, and T-F2, the same flow on the wider tile
 - S-F1, the top's first pass to GDS and sign-off, and S-F2, the same flow on the routed tile
+- S-F3 to S-F6, the top's clock trunk on the routed tile, with T-F4 and T-F5
+- T-F3 and S-F4, the full sign-off runs of both levels

@@ -1,0 +1,25 @@
+name,figure,value
+sb_tile,bench_cycles,8595
+sb_tile,bench_hot_mixed_stall_cycles,0
+sb_tile,bench_one_partition_tuples_per_cycle,1
+sb_tile,bench_page_latency_cycles,19
+sb_tile,bench_page_wait_max_cycles,2069
+sb_tile,bench_tile_burst_tuples_per_cycle,1.865
+sb_tile,bench_tile_turn_tuples_per_cycle,2.0171
+sb_tile,bench_tuples_per_cycle,4
+sb_tile,bench_tuples_per_cycle_partition_order,2.4153
+sb_tile,bench_tuples_per_cycle_spread,4
+sb_tile,bench_window_end_ns,5588.63
+sb_tile,bench_window_start_ns,2570.32
+sb_tile,cell_area_um2,9370.64
+sb_tile,core_area_um2,38060.1
+sb_tile,die_area_um2,39583
+sb_tile,excepted_endpoints,0
+sb_tile,exceptions,4
+sb_tile,hold_slack_ns,0.006767
+sb_tile,period_ns,0.888
+sb_tile,power_mw,75.1431
+sb_tile,setup_slack_ns,0.02167
+sb_tile,synth_cells,38634
+sb_tile,timed_endpoints,61004
+sb_tile,wire_length_um,721185
