@@ -7,7 +7,8 @@ working concrete cases through it. The first review gave the eleven findings num
 review, of the plan after those fixes, gave the six cases numbered 2.1 to 2.6. The first bench run and the
 first global route of the tile then found four faults that neither review had shown, numbered 3.1 to 3.4.
 A third review, of the drain, free list, return stations and tile floorplan as built after those fixes, gave
-the cases numbered 4.1 to 4.5. Every fix is in *Sicklebill-PRT specification* or *Sicklebill-PRT interface*.
+the cases numbered 4.1 to 4.5. The first full pass to GDS and sign-off, with its probes of the bench, then found
+the cases numbered 5.1 to 5.6. Every fix is in *Sicklebill-PRT specification* or *Sicklebill-PRT interface*.
 
 The last column names the run that covers the fix:
 
@@ -234,4 +235,45 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - low
      - The outline is set again at RTL freeze, from the cells as placed.
      - ``make tile-check`` (utilisation bound 47 to 57%)
-
+   * - 5.1
+     - The trunk brought each tile clock pin to the spine registers' arrival, but a routed tile clocks its
+       registers some 250 ps after its pin, so paths from the tile outputs into the spine missed setup by
+       290.9 ps (S-F2).
+     - high
+     - A tile pin counts with the mean of its view's clock tree paths, and the tile drivers lose their padding.
+     - ``make flat-timing`` (functional setup -396 ps in S-F2, -49 ps in S-F7)
+   * - 5.2
+     - The plan gives the top 300 ps from the port to a tile pin, but the climb of about 830 um to row 3 takes
+       about 330 ps at the slow corner on the widest M7 wire that buffer chains were timed on, and the trees
+       under the spine's clock gates about 380 ps.
+     - high
+     - Open. LVT inverter feeds at four times the width, matched in length, took the insertion from 1.435 ns
+       to 719 ps, against 590 ps.
+     - ``make clock-insertion`` (S-F2 to S-F7)
+   * - 5.3
+     - Partition 449 on lane 0 of every beat right after a flush: its first page turned urgent only once
+       four tuples had reached its other half, too late to pass the backlog, and ingest stopped for 5 cycles.
+     - high
+     - A long run of one partition through a page close makes it hot at once, and the tile raises its flag
+       from the page's eleventh tuple.
+     - hot (windows 4 and 5: 0 stall cycles)
+   * - 5.4
+     - A run whose pipe's last write before a gap was of its own partition counted one write long, so a page
+       closed by the eighth write of such a run made its partition hot.
+     - low
+     - A run starts afresh after a cycle in which its pipe wrote nothing.
+     - backpressure (fourth drain-order round)
+   * - 5.5
+     - A third long hot window, on partition 448 after those of 449 and 1, stops ingest for 12 of 8,204 cycles,
+       and with the windows of 448 and 449 the second stops for 42; the backlog that the earlier windows leave
+       decides it.
+     - high
+     - Open, the first RTL change after the freeze. The case is a probe, not a bench run.
+     - probe of the hot run (see *Tests*, Runs)
+   * - 5.6
+     - The reset synchroniser's test-mode bypass lets the raw ``rst_n`` reach clock gate enables and core
+       reset registers in the netlist, which the crossing check fails, and its removal at the synchroniser
+       misses by 135 ps in shift mode (S-F4).
+     - medium
+     - Open.
+     - top sign-off, crossings and slack

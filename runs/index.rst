@@ -235,6 +235,24 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - 0
      - 432.0 x 953.4 um
+   * - T-F6
+     - sb_tile
+     - routed, repaired, GDS, with the revised port budgets (f134654)
+     - +16.42
+     - 0
+     - +13.70 (FF)
+     - 70 (derated)
+     - 0
+     - 181.4 x 218.2 um, 53.8%
+   * - S-F7
+     - sicklebill
+     - routed, repaired, GDS (f134654, T-F6 views), flat timing
+     - -49.31 (flat)
+     - -12,245 (flat)
+     - +39.96 (SS), -7.45 (FF)
+     - 1 (before detailed route)
+     - 0
+     - 432.0 x 953.4 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
