@@ -84,6 +84,8 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/top/route_ndr.tcl
 
 # FINISHING
-# The tile's GDS comes from the tile's own flow, which has not written it yet, so the merge takes its LEF
-# abstract alone.
-export GDS_ALLOW_EMPTY = sb_tile
+# The merge takes the tile's own GDS from its views, so that the top's GDS holds the tiles as drawn; a GDS with the
+# LEF abstract alone failed the layout-versus-schematic check (S-F4). The fake SRAMs inside the tile have no
+# layout, so their cells stay empty.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/sb_tile.gds
+export GDS_ALLOW_EMPTY = fake.*
