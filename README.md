@@ -48,7 +48,13 @@ Open items, each with its figure:
 - The top's sign-off (S-F4) misses hold by 30.7 ps at SS on 5 scan-input endpoints and by 23.9 ps at FF on 274
   endpoints behind the stream inputs, rst_n's removal at the synchroniser by 135 ps in shift mode, and its
   crossing check, which traces the raw rst_n through the test-mode bypass of the reset synchroniser into logic.
-  The tile's sign-off (T-F3) failed only on one input (rt_ready) without a port buffer, which T-F5 keeps.
+  Its equivalence and rtl checks differ only on the tiles' 64 scan_in pins, which layout stitches while the
+  RTL ties them low and which the command's `[[inserted]]` cannot name (a `tool:` row; `make top-scan-shift`
+  stands in), and leave 181 registers undecided. Its LVS failed because the GDS held the tiles as abstracts,
+  and its structure check on AHB-Lite ports that the interface leaves unread or constant; the merge now takes
+  the tile's GDS (S-F7) and the configuration lists those ports, which a partial run on S-F4 passes, but LVS
+  of the merged GDS is not yet run. The tile's sign-off (T-F3) failed only on one input (rt_ready) without a
+  port buffer, which T-F5 keeps.
 - A probe of the `hot` run with a third long window, on partition 448 after the windows of 449 and 1, stops
   ingest for 12 of 8,204 cycles, and with the windows of 448 and 449 in that order it stops for 42 of 8,234 in
   449's. The bench's two windows pass. The case is not in the bench, because a failing run stops the mutant and
