@@ -23,3 +23,28 @@ sb_tile,setup_slack_ns,0.02167
 sb_tile,synth_cells,38634
 sb_tile,timed_endpoints,61004
 sb_tile,wire_length_um,721185
+sicklebill,bench_cycles,8595
+sicklebill,bench_hot_mixed_stall_cycles,0
+sicklebill,bench_one_partition_tuples_per_cycle,1
+sicklebill,bench_page_latency_cycles,19
+sicklebill,bench_page_wait_max_cycles,2069
+sicklebill,bench_tile_burst_tuples_per_cycle,1.865
+sicklebill,bench_tile_turn_tuples_per_cycle,2.0171
+sicklebill,bench_tuples_per_cycle,4
+sicklebill,bench_tuples_per_cycle_partition_order,2.4153
+sicklebill,bench_tuples_per_cycle_spread,4
+sicklebill,bench_window_end_ns,5588.63
+sicklebill,bench_window_start_ns,2570.32
+sicklebill,cell_area_um2,10498.9
+sicklebill,core_area_um2,407635
+sicklebill,die_area_um2,411856
+sicklebill,excepted_endpoints,1542
+sicklebill,exceptions,16
+sicklebill,hold_slack_ns,-0.135431
+sicklebill,max_delays_ns,2.876
+sicklebill,period_ns,0.888
+sicklebill,power_mw,31.3828
+sicklebill,setup_slack_ns,0.014422
+sicklebill,synth_cells,40145
+sicklebill,timed_endpoints,64989
+sicklebill,wire_length_um,1.7946e+06

@@ -30,7 +30,7 @@ d9fce72 and the outline for the next pass is derived (see below). The later layo
 | CI (`make ci`): bench, mutants and coverage of both levels, tile flow to its views, equivalence, early sign-off, project tests | closed |
 | tile: scan, clock tree, routing, repair on the routed database, GDS, views, scan shift test | closed (`make tile-final tile-views tile-scan-shift`) |
 | top: scan, clock trunk, routing, repair on the routed database, GDS, scan shift test of its 16 chains | closed (`make top-final top-scan-shift`) |
-| full sign-off of both levels in both modes | run (T-F3, S-F4); fails, misses listed in `signoff/pending` |
+| full sign-off of both levels in both modes | run (T-F3: 26 passed, 1 failed; S-F4: 21 passed, 8 failed); misses listed in `signoff/pending` and in [runs/signoff_f1_full_runs.rst](runs/signoff_f1_full_runs.rst) |
 | flat timing, clock insertion and skew, size and SLVT checks across both levels | closed as checks (`make flat-timing clock-insertion size-report`); flat timing and insertion fail |
 | RTL freeze, outline | declared at commit d9fce72; outline derived, not yet laid out |
 | static IR drop of the top with the tiles merged | open |
@@ -77,7 +77,7 @@ it is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 888 ps | tile +21.7 ps at sign-off (T-F3); top: met at sign-off on the tile's views (S-F4); flat -49.3 ps (S-F7); tile alone +16.4 ps after the routed repair (T-F6) | T-F3, S-F4 (75de4e8), S-F7, T-F6 (f134654) |
+| core clock, setup at SS | 888 ps | tile +21.7 ps at sign-off (T-F3); top +14.4 ps at sign-off on the tile's views (S-F4); flat -49.3 ps (S-F7); tile alone +16.4 ps after the routed repair (T-F6) | T-F3, S-F4 (75de4e8), S-F7, T-F6 (f134654) |
 | hold at SS and FF | 8 ps uncertainty | tile +37.9 ps (SS), +6.8 ps (FF) at sign-off (T-F3); top -30.7 ps (SS), -23.9 ps (FF) at sign-off (S-F4); flat +40.0 ps (SS), -7.5 ps (FF) in functional mode (S-F7) | T-F3, S-F4, S-F7 |
 | clock insertion, skew | 590 ps, 100 ps | 719 ps and 130 ps across both levels at SS; tile alone 241 ps and 63 ps at sign-off (T-F3); hclk skew 16.6 ps | S-F7 (`make clock-insertion`), T-F3 |
 | SLVT share of cells | at most 28% | tile 18.7%, top 0%, block 15.6% of logic cells as routed | T-F6, S-F7 (`make size-report`) |
@@ -89,7 +89,7 @@ it is an estimate.
 | one partition every cycle | 1 tuple a cycle | 1.0000 alone and in both long mixed windows; a third window in a probe stalls (open) | bench `hot`, efc90fa |
 | coverage | 90% of lines and branches | top 99.65% lines, 98.96% branches; tile 100%, 100% | `make bench` in CI, ff157f8 |
 | mutants | 26 of 30, 14 of 20 in control | tile 27 of 30, 20 of 20; top 29 of 30, 20 of 20 | `make bench` in CI, ff157f8 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile 1.19% (8.3 mV) at sign-off; top: see its sign-off | T-F3, S-F4 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile 1.19% (8.3 mV), top 0.71% (4.95 mV) with the tiles as abstracts, at sign-off | T-F3, S-F4 |
 | tile utilisation | 52% at the outline | 53.93% of the present core after placement at RTL freeze (T-F4), 53.84% (T-F6) | `make size-report` |
 | cells | about 194,000 as placed | 522,291 logic cells routed, 353,424 synthesised | S-F7, T-F6, d9fce72 |
 | SRAM macros | 88 | 88 (11 a tile) | `make size-report` |
