@@ -134,9 +134,8 @@ top's synthesis reads), runs `signoff run --early` on the placed tile and on the
 proves the routed tile equal to the RTL with sign-off's `equiv` and `rtl` checks, and runs the latency,
 four-state reset and scan shift tests with their faults. `.ci/run` installs what it needs and calls it.
 
-`.ci/run` passed on a clean checkout of commit ff157f8 with an empty home folder, in 37 minutes on 15 cores shared
-with a sign-off run; the later commits change only documents, pictures, run records and `signoff/pending`, which
-the partial runs of CI do not judge.
+`.ci/run` passed on a clean checkout of commit 353aa76 with an empty home folder, in 39 minutes on 15 cores; the
+later commits change only this README.
 
 The whole flow of both levels to GDS, with both sign-off runs and the project's checks across the levels, is
 `make signoff TOP_OVERFLOW_LIMIT=1` (`SIGNOFF_RECORD=--record` records the figures in `runs/signoff.csv`). The full runs take
