@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 52% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 41300

@@ -69,3 +69,14 @@ load_ff = 5
 [[goal]]
 figure = "bench_tuples_per_cycle"   # FIGURE tuples_per_cycle from the workload run
 min = 3.96
+
+# Outline at RTL freeze: tiles at 52% utilisation, about 1:2.5
+[[goal]]
+figure = "die_area_um2"
+max = 430000
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_height_um / die_width_um"
+min = 2.4
+max = 2.6
