@@ -99,6 +99,7 @@
       "+test=workload",
       "+test=spread",
       "+test=hot",
+      "+test=hot_order",
       "+test=tile",
       "+test=backpressure",
       "+test=refill",

@@ -425,7 +425,7 @@ def same_pipe(partition):
     return [p for p in range(PARTITIONS) if tile_of(p) == tile_of(partition) and pipe_of(p) == pipe_of(partition)]
 
 
-def segment_hot(keys, alone_pages=8, warm_beats=1024, mixed_pages=16, one_partition_pages=514, long_hot=(449, 1),
+def segment_hot(keys, alone_pages=8, warm_beats=1024, mixed_pages=16, one_partition_pages=514, long_hot=(449, 1, 448),
                 long_pages=512):
     segment = Segment("hot", 0x0303, keys, seed=303)
     hot = 6 * 64 + 1
@@ -464,9 +464,15 @@ def segment_hot(keys, alone_pages=8, warm_beats=1024, mixed_pages=16, one_partit
         segment.beat([hot, None, None, None])
     segment.action(ACTION_NO_STALL_END)
 
-    # Sustained mixed traffic with no idle: a random warm-up, then the hot partition on lane 0 of every beat
-    # for 512 pages while the other lanes stay off its pipe.
-    for partition in long_hot:
+    long_hot_windows(segment, long_hot, warm_beats, long_pages)
+    return segment
+
+
+def long_hot_windows(segment, partitions, warm_beats, long_pages):
+    """Sustained mixed traffic with no idle: for each partition a random warm-up, then the partition on lane 0 of
+    every beat for long_pages pages while the other lanes stay off its pipe. The windows follow each other, so
+    each starts on the backlog that the earlier ones leave."""
+    for partition in partitions:
         others = same_pipe(partition)
         for _ in range(warm_beats):
             segment.beat([random_partition(segment.rng, others) for _ in range(4)])
@@ -475,6 +481,12 @@ def segment_hot(keys, alone_pages=8, warm_beats=1024, mixed_pages=16, one_partit
             segment.beat([partition] + [random_partition(segment.rng, others) for _ in range(3)])
         segment.action(ACTION_NO_STALL_END)
     segment.beat([None] * 4, tlast=True)
+
+
+def segment_hot_order(keys, warm_beats=1024, long_pages=512, long_hot=(448, 449)):
+    """Two long hot windows in the opposite tile order to the hot case's, from reset."""
+    segment = Segment("hot_order", 0x0606, keys, seed=606)
+    long_hot_windows(segment, long_hot, warm_beats, long_pages)
     return segment
 
 
@@ -587,7 +599,7 @@ def main():
         for index, key in enumerate(keys):
             stream.write("%016x%04x\n" % (key, index // KEYS_PER_PARTITION))
     segments = (segment_short(keys), segment_spread(keys), segment_partition_order(keys), segment_hot(keys),
-                segment_tile(keys))
+                segment_hot_order(keys), segment_tile(keys))
     for segment in segments:
         segment.write(args.out)
         print("%-16s %6d beats %7d tuples %6d pages" % (segment.name, segment.beats, segment.tuples, len(segment.model.pages)))

@@ -1313,6 +1313,14 @@ module sb_tb;
     report_window(WINDOW_ONE_PARTITION, "one_partition_tuples_per_cycle", 0.99);
   endtask
 
+  task automatic test_hot_order();
+    bring_up(1'b1);
+    refill_mode = REFILL_ON;
+    wait_cycles(300);
+    play_file("hot_order");
+    finish_run(1'b1);
+  endtask
+
   // Tuples of the listed partitions in list order, four to a beat.
   task automatic partition_beats(ref int partitions [$]);
     while (partitions.size() != 0) begin
@@ -2095,6 +2103,7 @@ module sb_tb;
       "workload": test_workload();
       "spread": test_spread();
       "hot": test_hot();
+      "hot_order": test_hot_order();
       "tile": test_tile();
       "backpressure": test_backpressure();
       "refill": test_refill();
