@@ -281,12 +281,23 @@ $(TILE_PLACED_VIEWS)/sb_tile.lef: $(TILE_STAMPS)/views_placed.key
 .PHONY: tile-views-placed
 tile-views-placed: $(TILE_PLACED_VIEWS)/sb_tile.lef
 
+$(addprefix $(TILE_PLACED_VIEWS)/,sb_tile_slow.lib sb_tile_fast.lib sb_tile_typical.lib) \
+		$(addprefix $(abspath $(TILE_PLACED_VIEWS))/,sb_tile_slow.lib sb_tile_fast.lib sb_tile_typical.lib sb_tile.lef): \
+		$(TILE_PLACED_VIEWS)/sb_tile.lef
+	@test -f $@ || { echo "tile-views-placed: $@ was not written"; exit 1; }
+
 # SCAN SHIFT TEST
-# A random pattern is shifted through every chain of a netlist, routed by default, and must leave each chain intact
-# after as many cycles as the chain has flops. The kit's models of the combinational cells are used, with our own of
-# the scan flops and lockup latches, whose outputs switch after the clock. Every threshold takes the regular cell's
-# model, which has the same function.
-TILE_SCAN_NETLIST ?= $(TILE_ROUTE_RESULTS)/6_final.v
+# A random pattern is shifted through every chain of a netlist and must leave each chain intact after as many cycles
+# as the chain has flops. The stitched netlist is the default, so that CI needs no routing; make signoff runs it on
+# the routed one. The kit's models of the combinational cells are used, with our own of the scan flops and lockup
+# latches, whose outputs switch after the clock. Every threshold takes the regular cell's model, which has the same
+# function.
+TILE_SCAN_NETLIST ?= $(TILE_ROUTE_RESULTS)/3_scan.v
+
+$(TILE_ROUTE_RESULTS)/3_scan.v: $(TILE_ROUTE_RESULTS)/3_scan.odb
+	rm -f $@
+	TILE_SCAN_DB=$< TILE_NETLIST=$(abspath $@) $(LAYPNR) -exit flow/scripts/tile_scan_netlist.tcl \
+		> $(TILE_ROUTE_LOGS)/3_6_scan_netlist.log 2>&1 || { tail -20 $(TILE_ROUTE_LOGS)/3_6_scan_netlist.log; exit 1; }
 TILE_SCAN_SHIFT = $(TILE_BUILD)/scan_shift
 TILE_CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v \
 	INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
@@ -306,13 +317,13 @@ tile_scan_shift = mkdir -p $(2) && sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g'
 	[ $$status -eq 0 ] && grep -q '^PASS scan_shift' $(2)/scan_shift.log; }
 
 .PHONY: tile-scan-shift
-tile-scan-shift: $(TILE_ROUTE_RESULTS)/3_scan.odb
+tile-scan-shift: $(TILE_ROUTE_RESULTS)/3_scan.odb $(TILE_SCAN_NETLIST)
 	@$(call tile_scan_shift,$(TILE_SCAN_NETLIST),$(TILE_SCAN_SHIFT)) \
 		|| { echo "tile-scan-shift: failed, see $(TILE_SCAN_SHIFT)/scan_shift.log"; exit 1; }
 
 # The same test with one scan input of the netlist tied low must find exactly one chain broken.
 .PHONY: tile-scan-shift-fault
-tile-scan-shift-fault: $(TILE_ROUTE_RESULTS)/3_scan.odb
+tile-scan-shift-fault: $(TILE_ROUTE_RESULTS)/3_scan.odb $(TILE_SCAN_NETLIST)
 	@mkdir -p $(TILE_SCAN_SHIFT)/fault
 	awk -f tests/faults/scan_shift_break.awk $(TILE_SCAN_NETLIST) > $(TILE_SCAN_SHIFT)/fault/broken.v
 	@if $(call tile_scan_shift,$(TILE_SCAN_SHIFT)/fault/broken.v,$(TILE_SCAN_SHIFT)/fault); then \
