@@ -32,21 +32,28 @@ bench-tile:
 	$(SIGNOFF) run signoff/sb_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench_tile
 
 # EARLY SIGN-OFF
-# The top is judged on its synthesised netlist, since CI places only the tile.
+# The top is judged on its synthesised netlist, since CI places only the tile. CI synthesises the top against the
+# placed tile's views (TOP_VIEWS=views_placed), so that no routing is needed; make signoff uses the routed ones.
+TOP_VIEWS ?= views
+
 early: tile-early top-early
 
 top-early: $(TOP_RESULTS)/1_2_yosys.v
-	$(SIGNOFF) run signoff/sicklebill.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff_early_top
+	$(SIGNOFF) run signoff/sicklebill.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile_views=$(TOP_VIEWS) \
+		--out build/signoff_early_top
 
 # CONTINUOUS INTEGRATION
-# The tile's own equivalence proofs cover its synthesised and placed netlists, and sign-off's equiv and rtl checks
-# its routed one.
-ci: model-check bench tile-place tile-check tile-check-bad tile-eq tile-eq-fault early equiv latency latency-fault \
-	reset-x reset-x-fault tile-scan-shift tile-scan-shift-fault
+# The flow through the tile's global placement, with its floorplan and scan checks, its equivalence proofs on the
+# synthesised and placed netlists and the shift test of its stitched chains; early sign-off of both levels; the
+# bench with mutants and coverage at both levels; and the project's RTL tests. The two benches run beside the flow
+# (make -j), each in a sign-off folder of its own.
+CI_JOBS ?= 3
+CI_TARGETS = model-check bench-top bench-tile tile-place tile-check tile-check-bad tile-eq tile-eq-fault early latency \
+	latency-fault reset-x reset-x-fault tile-scan-shift tile-scan-shift-fault
 
-.PHONY: equiv
-equiv: tile-final
-	$(SIGNOFF) run signoff/sb_tile.toml --only equiv,rtl --out build/signoff_equiv_tile
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target TOP_VIEWS=views_placed \
+		TOP_TILE_VIEWS=$(abspath build/sb_tile/views_placed) $(CI_TARGETS)
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then the command at each level, the tile first, and the project's own
@@ -56,8 +63,9 @@ SIGNOFF_RECORD ?=
 SIGNOFF_CHECKS = flat-timing clock-insertion size-report top-scan-shift latency reset-x
 
 .PHONY: signoff
-signoff: tile-final tile-views tile-scan-shift top-final
+signoff: tile-final tile-views top-final
 	@status=0; \
+	$(MAKE) --no-print-directory tile-scan-shift TILE_SCAN_NETLIST=$(TILE_ROUTE_RESULTS)/6_final.v || status=1; \
 	$(SIGNOFF) run signoff/sb_tile.toml $(SIGNOFF_RECORD) --out build/signoff_tile || status=1; \
 	$(SIGNOFF) run signoff/sicklebill.toml $(SIGNOFF_RECORD) --out build/signoff_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

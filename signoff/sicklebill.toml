@@ -4,6 +4,8 @@ design = "design.json"
 [vars]
 top_build = "build/sicklebill"
 tile_build = "build/sb_tile"
+# views_placed for the early check in CI, which routes no tile
+tile_views = "views"
 
 [files]
 synth = "$top_build/results/asap7/sicklebill/base/1_2_yosys.v"
@@ -21,9 +23,9 @@ sdc = ["constraints/sicklebill.shift.sdc"]
 # The hardened tile, by the views that the tile flow writes (one session per corner).
 [[macro]]
 name = "sb_tile"
-lef = "$tile_build/views/sb_tile.lef"
-gds = "$tile_build/views/sb_tile.gds"
-lib = { slow = "$tile_build/views/sb_tile_slow.lib", typical = "$tile_build/views/sb_tile_typical.lib", fast = "$tile_build/views/sb_tile_fast.lib" }
+lef = "$tile_build/$tile_views/sb_tile.lef"
+gds = "$tile_build/$tile_views/sb_tile.gds"
+lib = { slow = "$tile_build/$tile_views/sb_tile_slow.lib", typical = "$tile_build/$tile_views/sb_tile_typical.lib", fast = "$tile_build/$tile_views/sb_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
