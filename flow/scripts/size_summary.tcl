@@ -101,6 +101,41 @@ proc macro_text {macros} {
   return "[join $parts {, }] ($total)"
 }
 
+# Growth figures of one routed database against its synthesised netlist.
+set growth_classes {kept resized scan_swap synth_tie hold scan_hold clock port trunk repair scan tie physical other}
+
+proc growth {name} {
+  set path [file join $::env(SIZE_REPORT) $name.txt]
+  if {![file readable $path]} {
+    error "$name: no figures in $path"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set figures [dict create served {}]
+  foreach line [split $text "\n"] {
+    if {$line eq ""} continue
+    set key [lindex $line 0]
+    if {$key eq "database"} continue
+    if {$key eq "end"} {
+      dict set figures end 1
+    } elseif {$key eq "served" && [llength $line] == 4 && [string is integer -strict [lindex $line 3]]} {
+      dict lappend figures served [lrange $line 1 3]
+    } elseif {$key in [concat synthesised removed $::growth_classes] && [llength $line] == 2 \
+        && [string is integer -strict [lindex $line 1]]} {
+      dict set figures $key [lindex $line 1]
+    } else {
+      error "$name: unparsed line '$line' in $path"
+    }
+  }
+  foreach key [concat synthesised removed $::growth_classes end] {
+    if {![dict exists $figures $key]} {
+      error "$name: no $key figure in $path"
+    }
+  }
+  return $figures
+}
+
 proc same_macros {measured expected} {
   expr {[lsort -stride 2 $measured] eq [lsort -stride 2 $expected]}
 }
@@ -197,6 +232,42 @@ if {[catch {
   }
   say ""
 
+  # GROWTH FROM SYNTHESIS TO ROUTING
+  # Cells of the synthesised netlist are kept, resized or swapped for their scan twins by name; every other logic
+  # cell was added by layout, and its class follows from the name that its step gives it. Hold buffers whose chain
+  # ends on a scan input are scan hold. The unit served is the first named cell, macro or port downstream.
+  say "GROWTH FROM SYNTHESIS TO ROUTING"
+  set growth_checks {}
+  say [format "%-28s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" level synthesised removed resized \
+    "scan swap" hold "scan hold" clock port trunk repair scan other growth]
+  foreach {level name routed} [list $tile_master tile_growth $tile_routed $env(SIZE_TOP_BLOCK) top_growth $top_routed] {
+    set figures [growth $name]
+    set added 0
+    foreach class {hold scan_hold clock port trunk repair scan other} {
+      incr added [dict get $figures $class]
+    }
+    set growth_cells [expr {$added - [dict get $figures removed]}]
+    say [format "%-28s %9d %9d %9d %9d %9d %9d %9d %9d %9d %9d %9d %9d %9d" $level [dict get $figures synthesised] \
+      [dict get $figures removed] [dict get $figures resized] [dict get $figures scan_swap] [dict get $figures hold] \
+      [dict get $figures scan_hold] [dict get $figures clock] [dict get $figures port] [dict get $figures trunk] \
+      [dict get $figures repair] [dict get $figures scan] [dict get $figures other] $growth_cells]
+    set served {}
+    foreach entry [lrange [dict get $figures served] 0 5] {
+      lassign $entry class unit number
+      lappend served "$class $unit $number"
+    }
+    say [format "%-28s %s" "  largest by unit served" [join $served {, }]]
+    set accounted [expr {[dict get $figures kept] + [dict get $figures resized] + [dict get $figures scan_swap] \
+      + [dict get $figures synth_tie] + [dict get $figures removed]}]
+    lappend growth_checks "$level synthesised" [expr {$accounted == [dict get $figures synthesised]}] \
+      "kept, resized, swapped and removed cells add to $accounted, synthesised [dict get $figures synthesised]"
+    set logic [expr {[dict get $figures kept] + [dict get $figures resized] + [dict get $figures scan_swap] + $added}]
+    set counted [dict get [counts $routed] logic]
+    lappend growth_checks "$level routed" [expr {$logic == $counted}] \
+      "classes add to $logic logic cells, the routed count is $counted"
+  }
+  say ""
+
   # MACROS
   say "MACROS BY MASTER"
   dict for {level counts} $levels {
@@ -231,6 +302,10 @@ if {[catch {
   }
   verdict "macros block" [same_macros $block_macros $expected] \
     "[macro_text $block_macros], expected [macro_text $expected]"
+
+  foreach {item ok text} $growth_checks {
+    verdict "growth $item" $ok $text
+  }
 
   set bound [expr {$target + $tolerance}]
   verdict "utilisation $tile_master placed" [expr {$utilisation(placed) <= $bound}] \
