@@ -1145,9 +1145,56 @@ which among them tolerates bursts aimed at one tile best.
      - 517,540 routed, with 88 macros
      - sum of the levels
 
-The routed block holds 1,596,847 standard cells in all, of which 1,079,307 are taps, tie cells and fill. Hold
-buffers, scan hold buffers, clock buffers and the trunk's repeaters make most of the growth from synthesis to
-routing.
+The routed block holds 1,596,847 standard cells in all, of which 1,079,307 are taps, tie cells and fill.
+
+**Growth from synthesis to routing.** ``make size-report`` sorts the logic cells of each routed level against its
+synthesised netlist. A cell of the netlist is kept, resized or swapped for its scan twin by name, and every other
+cell was added by layout and falls in a class by the name that its step gives it. Repair buffers are those of
+setup, slew and capacitance repair, and each class is also counted by the unit that its cells drive. On the
+layouts of T-F6 and S-F7 (commit f134654):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold
+     - scan hold
+     - clock
+     - port
+     - trunk repeaters
+     - repair
+     - removed
+     - growth
+     - resized
+   * - tile
+     - 4,437
+     - 182
+     - 905
+     - 1,168
+     - 0
+     - 9,374
+     - 729
+     - 15,462
+     - 10,926
+   * - spine
+     - 21,581
+     - 589
+     - 1,047
+     - 1,293
+     - 711
+     - 21,744
+     - 340
+     - 46,657
+     - 15,192
+
+Repair buffers are the largest class at both levels. In the tile, 4,460 of them drive the pool: the write data
+and addresses of both pipes fan out to eight banks across the strip, and the pair selects' read data crosses it
+back. The next class is hold, 3,834 buffers on the pool's SRAM inputs, which need about 50 ps of hold at every
+corner. In the spine the repair buffers sit on the two trunks (8,854 on the return stations' inputs and 7,031
+on the broadcast stations'), since the router's repair, not the planned repeater stations, spaces the long
+wires up the spine. Spine hold is almost as large (21,581), and its cause is the clock: the base strip's flops
+are clocked 589 to 678 ps after the ``clk`` port (S-F7), so every ingest input (4,469 buffers) and every station input
+fed from a row below must be delayed by that much against a minimum input delay of 0 (see Clock tree).
 
 **RTL freeze.** The RTL is frozen at commit d9fce72. The last changes before it were the run rule for hot
 partitions (commit 75de4e8, for the hot run's stall after a flush) and the restart of a run after a gap (commit
