@@ -165,3 +165,125 @@ $(TOP_WORK)/sicklebill_place.png: $(TOP_RESULTS)/3_6_place_repair_timing.def $(T
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# HAND-OFF VIEWS
+# The block's abstract, and its timing model and parasitics at each corner, from the final database. Each corner
+# runs in a laypnr session of its own, since with several corners loaded the fast model takes the slow delays. The
+# views are checked against the ports of the final DEF, and the LEF is removed when any check fails.
+TOP_VIEWS = $(TOP_WORK)/views
+TOP_VIEW_CORNERS = slow typical fast
+TOP_TYPICAL_LIBS = $(call top_orfs_value,TC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/sb_tile_typical.lib
+
+.PHONY: top-views top-views-bad
+
+$(eval $(call top_stamp,views,flow/top/views.tcl constraints/sicklebill.flow.sdc constraints/sicklebill.func.sdc /opt/signoff/sdc.tcl $(addprefix $(TOP_TILE_VIEWS)/sb_tile_,slow.lib typical.lib fast.lib),$(TOP_VIEW_CORNERS)))
+
+# One session of a views or report script, also for the hand-off's own reports. $(1): log without its extension,
+# $(2): script, $(3): settings
+top_session = $(3) laypnr -threads $(TOP_THREADS) -exit $(2) > $(1).log 2>&1 \
+  || { tail -20 $(1).log; echo "$(notdir $(1)): the session failed"; exit 1; }
+
+# $(1): corner, $(2): its Liberty files, $(3): further settings
+top_view_session = VIEWS_CORNER=$(1) VIEWS_LIBS='$(2)' VIEWS_DB=$(TOP_RESULTS)/6_final.odb \
+  VIEWS_RULES=$(call top_orfs_value,RCX_RULES) VIEWS_SPEF=$(TOP_VIEWS)/sicklebill_$(1).spef \
+  VIEWS_SDC=constraints/sicklebill.flow.sdc VIEWS_LIB=$(TOP_VIEWS)/sicklebill_$(1).lib $(3) \
+  laypnr -threads $(TOP_THREADS) -exit flow/top/views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 \
+  || { tail -20 $(TOP_VIEWS)/$(1).log; rm -f $(TOP_VIEWS)/sicklebill.lef; exit 1; }
+
+# The checks: the LEF has every port of the DEF and no other, the outline of the die, each signal pin on the bottom
+# edge (M5, M7) or the left edge (M4, M6), obstructions on M1 to M7 alone and both supplies on M8 and M9. Each
+# corner's Liberty has every signal port and both supplies at that corner's voltage, the clock to output of
+# eg_tvalid falls from slow to typical to fast, and each corner's parasitics hold the same capacitance on every net
+# as the flow's own extraction. $(1): views folder, $(2): final DEF, $(3): the flow's parasitics. One shell command,
+# so that a caller can test it on a broken view.
+top_views_check = dir=$(1); fail=0; export LC_ALL=C; \
+  awk '/^PINS/ {on = 1; next} /^END PINS/ {on = 0} on && $$1 == "-" {print $$2}' $(2) | sort > $$dir/ports.txt; \
+  awk '/^PINS/ {on = 1; next} /^END PINS/ {on = 0} on && $$1 == "-" && /USE (POWER|GROUND)/ {print $$2}' $(2) \
+    | sort > $$dir/supply_ports.txt; \
+  comm -23 $$dir/ports.txt $$dir/supply_ports.txt > $$dir/signal_ports.txt; \
+  ports=$$(wc -l < $$dir/ports.txt); supply=$$(wc -l < $$dir/supply_ports.txt); signal=$$(wc -l < $$dir/signal_ports.txt); \
+  if [ "$$signal" -eq 0 ] || [ "$$supply" -ne 2 ]; then echo "top-views: $$signal signal and $$supply supply ports in $(2)"; fail=1; fi; \
+  sed -n 's/^  PIN \([^ ]*\) *$$/\1/p' $$dir/sicklebill.lef | sort > $$dir/lef_pins.txt; \
+  if ! cmp -s $$dir/ports.txt $$dir/lef_pins.txt; then echo "top-views: LEF pins differ from the ports"; \
+    diff $$dir/ports.txt $$dir/lef_pins.txt | head -5; fail=1; fi; \
+  size=$$(awk '/^DIEAREA/ {printf "SIZE %g BY %g ;", $$7 / 1000, $$8 / 1000; exit}' $(2)); \
+  grep -q "^  $$size" $$dir/sicklebill.lef || { echo "top-views: the LEF has no $$size"; fail=1; }; \
+  awk '/^  PIN / {pin = $$2; next} /^  OBS/ {pin = ""; obs = 1; next} /^  END/ {pin = ""; obs = 0} \
+    /^ *LAYER / {layer = $$2} \
+    /^ *RECT / && pin != "" {print "pin", pin, layer, $$2, $$3} /^ *RECT / && obs {print "obs", layer}' \
+    $$dir/sicklebill.lef > $$dir/lef_shapes.txt; \
+  bottom=$$(awk '$$1 == "pin" && $$2 !~ /^VDD$$|^VSS$$/ && $$4 + 0 > 0 && $$5 + 0 == 0 && $$3 ~ /^M[57]$$/ {print $$2}' \
+    $$dir/lef_shapes.txt | sort -u | wc -l); \
+  left=$$(awk '$$1 == "pin" && $$2 !~ /^VDD$$|^VSS$$/ && $$4 + 0 == 0 && $$5 + 0 > 0 && $$3 ~ /^M[46]$$/ {print $$2}' \
+    $$dir/lef_shapes.txt | sort -u | wc -l); \
+  stray=$$(awk '$$1 == "pin" && $$2 !~ /^VDD$$|^VSS$$/ && !(($$5 + 0 == 0 && $$3 ~ /^M[57]$$/) || ($$4 + 0 == 0 && $$3 ~ /^M[46]$$/))' \
+    $$dir/lef_shapes.txt | wc -l); \
+  if [ $$((bottom + left)) -ne "$$signal" ] || [ "$$stray" -ne 0 ]; then \
+    echo "top-views: $$bottom pins on the bottom edge and $$left on the left of $$signal, $$stray shapes elsewhere"; fail=1; fi; \
+  obstructed=$$(awk '$$1 == "obs" && $$2 ~ /^M[0-9]$$/ {print $$2}' $$dir/lef_shapes.txt | sort -u | tr '\n' ' '); \
+  if [ "$$obstructed" != "M1 M2 M3 M4 M5 M6 M7 " ]; then echo "top-views: obstructions on $$obstructed, not M1 to M7"; fail=1; fi; \
+  for net in VDD VSS; do for layer in M8 M9; do \
+    printf '%s %s %s\n' $$net $$layer \
+      $$(awk -v net=$$net -v layer=$$layer '$$1 == "pin" && $$2 == net && $$3 == layer' $$dir/lef_shapes.txt | wc -l); \
+  done; done > $$dir/supply_straps.txt; \
+  if awk '$$3 == 0 {found = 1} END {exit !found}' $$dir/supply_straps.txt; then \
+    echo "top-views: a supply has no pin shape on M8 or M9: $$(tr '\n' ' ' < $$dir/supply_straps.txt)"; fail=1; fi; \
+  grep '^\*D_NET' $(3) > $$dir/flow_nets.txt; nets=$$(wc -l < $$dir/flow_nets.txt); \
+  [ "$$nets" -gt 0 ] || { echo "top-views: no nets in $(3)"; fail=1; }; \
+  for corner in $(TOP_VIEW_CORNERS); do \
+    case $$corner in slow) volts=0.63;; typical) volts=0.70;; fast) volts=0.77;; esac; \
+    lib=$$dir/sicklebill_$$corner.lib; \
+    sed -n 's/^ *pin("\([^"]*\)").*/\1/p' $$lib | sort > $$dir/lib_pins_$$corner.txt; \
+    if ! cmp -s $$dir/signal_ports.txt $$dir/lib_pins_$$corner.txt; then \
+      echo "top-views: $$corner Liberty pins differ from the signal ports"; fail=1; fi; \
+    [ "$$(grep -c 'pg_pin("V[DS][DS]")' $$lib)" -eq 2 ] || { echo "top-views: $$corner Liberty lacks VDD or VSS"; fail=1; }; \
+    grep -q "nom_voltage : $$volts;" $$lib || { echo "top-views: $$corner Liberty is not at $$volts V"; fail=1; }; \
+    grep '^\*D_NET' $$dir/sicklebill_$$corner.spef | cmp -s - $$dir/flow_nets.txt \
+      || { echo "top-views: $$corner parasitics differ from $(3)"; fail=1; }; \
+    awk '/^    pin\("eg_tvalid"\)/ {on = 1} on && /cell_rise/ {rise = 1} on && rise && /values\("/ \
+      {sub(/.*values\("/, ""); split($$0, value, ","); print value[1]; exit}' $$lib > $$dir/egress_delay_$$corner.txt; \
+  done; \
+  delays=$$(for corner in $(TOP_VIEW_CORNERS); do cat $$dir/egress_delay_$$corner.txt; done | tr '\n' ' '); \
+  echo $$delays | awk 'NF != 3 || !($$1 > $$2 && $$2 > $$3) {exit 1}' \
+    || { echo "top-views: eg_tvalid clock to output $$delays ps does not fall from slow to typical to fast"; fail=1; }; \
+  echo "top-views: $$ports ports, $$supply of them supply; LEF $$(wc -l < $$dir/lef_pins.txt) pins, $$bottom on the bottom edge \
+    (M5, M7) and $$left on the left (M4, M6), outline $$(echo $$size | awk '{print $$2 " x " $$4}') um, obstructions on $${obstructed% }; supply pin shapes \
+    $$(awk '{printf "%s%s %s %d", (NR > 1 ? ", " : ""), $$1, $$2, $$3}' $$dir/supply_straps.txt); Liberty pins \
+    $$(for corner in $(TOP_VIEW_CORNERS); do printf '%s %s\n' $$corner $$(wc -l < $$dir/lib_pins_$$corner.txt); done | paste -sd, | sed 's/,/, /g'); \
+    eg_tvalid clock to output $$(echo $$delays | sed 's/ *$$//; s/ /, /g') ps; parasitics of each corner compared on $$nets nets"; \
+  [ $$fail -eq 0 ]
+
+$(TOP_VIEWS)/sicklebill.lef: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/views.md5
+	@mkdir -p $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS)/sicklebill.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/sicklebill_$(corner).lib \
+	  $(TOP_VIEWS)/sicklebill_$(corner).spef)
+	$(call top_view_session,slow,$(call top_orfs_value,SLOW_LIB_FILES),VIEWS_LEF=$(TOP_VIEWS)/sicklebill.lef)
+	$(call top_view_session,typical,$(TOP_TYPICAL_LIBS))
+	$(call top_view_session,fast,$(call top_orfs_value,FAST_LIB_FILES))
+	@grep -h '^views: .* worst' $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(corner).log)
+	@($(call top_views_check,$(TOP_VIEWS),$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/6_final.spef)) > $(TOP_VIEWS)/check.txt; \
+	  status=$$?; cat $(TOP_VIEWS)/check.txt; [ $$status -eq 0 ] || { rm -f $(TOP_VIEWS)/sicklebill.lef; exit 1; }
+
+top-views: $(TOP_VIEWS)/sicklebill.lef
+
+$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/sicklebill_$(corner).lib $(TOP_VIEWS)/sicklebill_$(corner).spef): \
+    $(TOP_VIEWS)/sicklebill.lef
+	@test -f $@ || { echo "top-views: $@ was not written"; exit 1; }
+
+# The same check on a copy of the views whose LEF has lost one signal pin must fail, and on that pin.
+TOP_VIEWS_BAD = $(TOP_WORK)/views_bad
+
+top-views-bad: $(TOP_VIEWS)/sicklebill.lef
+	rm -rf $(TOP_VIEWS_BAD)
+	@mkdir -p $(TOP_VIEWS_BAD)
+	awk '/^  PIN eg_tvalid *$$/ {skip = 1} !skip {print} skip && /^  END eg_tvalid *$$/ {skip = 0}' \
+	  $(TOP_VIEWS)/sicklebill.lef > $(TOP_VIEWS_BAD)/sicklebill.lef
+	@for corner in $(TOP_VIEW_CORNERS); do \
+	  ln -s $(TOP_VIEWS)/sicklebill_$$corner.lib $(TOP_VIEWS)/sicklebill_$$corner.spef $(TOP_VIEWS_BAD)/; done
+	@if ($(call top_views_check,$(TOP_VIEWS_BAD),$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/6_final.spef)) \
+	  > $(TOP_VIEWS_BAD)/check.log 2>&1; then cat $(TOP_VIEWS_BAD)/check.log; \
+	  echo "top-views-bad: the check passed a LEF without eg_tvalid"; exit 1; fi
+	@cat $(TOP_VIEWS_BAD)/check.log
+	@grep -q '^< eg_tvalid$$' $(TOP_VIEWS_BAD)/check.log \
+	  || { echo "top-views-bad: the check did not name the missing pin"; exit 1; }
+	@echo "top-views-bad: failed as expected"
