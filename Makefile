@@ -72,26 +72,95 @@ signoff: tile-final tile-views top-final
 	exit $$status
 
 # HAND-OFF VIEWS
-# The tile's routed views and the top's routed results, gathered in build/handoff. The top has no block LEF or
-# Liberty of its own yet.
+# Every view that chip integration takes, of both levels, gathered in build/handoff: GDS, LEF, the Liberty and
+# parasitics of each corner, the final netlists with their scan chains, the top's DEF and the SDC of both modes.
+# Then the worst paths of each level, mode and corner, and the flat timing and clock insertion across the levels.
+# The flow extracts once a level, and the kit's rules hold one corner, so each corner's SPEF is extracted again
+# from the final database in a session of its own. The target fails on a view that is missing or does not match
+# the ports, on a top GDS without the tile as drawn, and on a timing session that ends without its figures. Timing
+# misses are listed in the summaries and do not stop it.
 HANDOFF = build/handoff
-TILE_FINAL = build/sb_tile/orfs/results/asap7/sb_tile/route
-TOP_FINAL = build/sicklebill/results/asap7/sicklebill/base
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+TILE_FINAL = $(TILE_ROUTE_RESULTS)
+TOP_FINAL = $(TOP_RESULTS)
 
-.PHONY: handoff
-handoff: tile-final tile-views top-final
+.PHONY: handoff handoff-excerpts
+handoff: tile-final tile-views top-final top-views
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sb_tile $(HANDOFF)/sicklebill
-	cp build/sb_tile/views/sb_tile.lef build/sb_tile/views/sb_tile.gds build/sb_tile/views/sb_tile_*.lib $(HANDOFF)/sb_tile/
+	mkdir -p $(HANDOFF)/sb_tile $(HANDOFF)/sicklebill $(HANDOFF)/timing $(HANDOFF)/flat_timing $(HANDOFF)/clock_insertion
+	cp $(TILE_VIEWS)/sb_tile.lef $(TILE_VIEWS)/sb_tile.gds $(TILE_VIEWS)/sb_tile_*.lib $(HANDOFF)/sb_tile/
 	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/sb_tile/sb_tile.v
-	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/sb_tile/sb_tile.spef
+	cp $(TILE_FINAL)/scan_chains.txt $(HANDOFF)/sb_tile/sb_tile_scan_chains.txt
 	cp constraints/sb_tile.func.sdc constraints/sb_tile.shift.sdc $(HANDOFF)/sb_tile/
+	cp $(TOP_VIEWS)/sicklebill.lef $(TOP_VIEWS)/sicklebill_*.lib $(TOP_VIEWS)/sicklebill_*.spef $(HANDOFF)/sicklebill/
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/sicklebill/sicklebill.gds
 	cp $(TOP_FINAL)/6_final.def $(HANDOFF)/sicklebill/sicklebill.def
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/sicklebill/sicklebill.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/sicklebill/sicklebill.spef
+	cp $(TOP_REPORTS)/scan_chains.txt $(HANDOFF)/sicklebill/sicklebill_scan_chains.txt
 	cp constraints/sicklebill.func.sdc constraints/sicklebill.shift.sdc $(HANDOFF)/sicklebill/
-	ls -l $(HANDOFF)/*
+	cp $(TOP_VIEWS)/check.txt $(HANDOFF)/sicklebill/views_check.txt
+	@# The kit's and macros' Liberty of each level and corner
+	@tile_slow='$(call tile_libs,SLOW)'; tile_typical='$(TILE_TYPICAL_LIBS)'; tile_fast='$(call tile_libs,FAST)'; \
+	top_slow='$(call top_orfs_value,SLOW_LIB_FILES)'; top_typical='$(TOP_TYPICAL_LIBS)'; \
+	top_fast='$(call top_orfs_value,FAST_LIB_FILES)'; export LC_ALL=C; \
+	grep '^\*D_NET' $(TILE_FINAL)/6_final.spef > $(HANDOFF)/sb_tile/flow_nets.txt; \
+	for corner in $(HANDOFF_CORNERS); do \
+		eval "libs=\$$tile_$$corner"; spef=$(HANDOFF)/sb_tile/sb_tile_$$corner.spef; \
+		$(call top_session,$(HANDOFF)/sb_tile/spef_$$corner,flow/top/views.tcl,VIEWS_CORNER=$$corner \
+			VIEWS_LIBS="$$libs" VIEWS_DB=$(TILE_FINAL)/6_final.odb VIEWS_RULES=$(call top_orfs_value,RCX_RULES) \
+			VIEWS_SPEF=$$spef); \
+		grep '^\*D_NET' $$spef | cmp -s - $(HANDOFF)/sb_tile/flow_nets.txt \
+			|| { echo "handoff: $$spef differs from $(TILE_FINAL)/6_final.spef"; exit 1; }; \
+	done; \
+	echo "handoff: tile parasitics of each corner equal the flow's on all $$(wc -l < $(HANDOFF)/sb_tile/flow_nets.txt) nets"; \
+	rm $(HANDOFF)/sb_tile/flow_nets.txt; \
+	for level in sb_tile sicklebill; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		if [ $$level = sb_tile ]; then eval "libs=\$$tile_$$corner"; db=$(TILE_FINAL)/6_final.odb; \
+		else eval "libs=\$$top_$$corner"; db=$(TOP_FINAL)/6_final.odb; fi; \
+		session=$(HANDOFF)/timing/$${level}_$${mode}_$$corner; \
+		$(call top_session,$$session,flow/scripts/handoff_timing.tcl,TIMING_LEVEL=$$level TIMING_MODE=$$mode \
+			TIMING_CORNER=$$corner TIMING_LIBS="$$libs" TIMING_DB=$$db TIMING_SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef \
+			TIMING_SDC=constraints/$$level.$$mode.sdc); \
+		grep -q "^DONE timing $$level $$mode $$corner" $$session.log \
+			|| { echo "handoff: $$session.log has no end"; exit 1; }; \
+		mv $$session.log $$session.rpt; \
+	done; done; done
+	@{ printf '%-11s %-6s %-8s %10s %12s %6s %10s %12s %6s\n' level mode corner 'setup wns' 'setup tns' ends 'hold wns' \
+		'hold tns' ends; \
+	for level in sb_tile sicklebill; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		report=$(HANDOFF)/timing/$${level}_$${mode}_$$corner.rpt; \
+		setup=$$(sed -n "s/^setup $$level $$mode $$corner: worst \(.*\) ps, total \(.*\) ps, \([0-9]*\) violating endpoints$$/\1 \2 \3/p" $$report); \
+		hold=$$(sed -n "s/^hold $$level $$mode $$corner: worst \(.*\) ps, total \(.*\) ps, \([0-9]*\) violating endpoints$$/\1 \2 \3/p" $$report); \
+		[ -n "$$setup" ] && [ -n "$$hold" ] || { echo "handoff: no slack figures in $$report" >&2; exit 1; }; \
+		printf '%-11s %-6s %-8s %10s %12s %6s %10s %12s %6s\n' $$level $$mode $$corner $$setup $$hold; \
+	done; done; done; } > $(HANDOFF)/timing/summary.txt
+	@cat $(HANDOFF)/timing/summary.txt
+	$(PYTHON) flow/scripts/handoff_gds.py $(HANDOFF)/sicklebill/sicklebill.gds sicklebill $(HANDOFF)/sb_tile/sb_tile.gds sb_tile \
+		| tee $(HANDOFF)/sicklebill/gds_check.txt; [ "$$(tail -1 $(HANDOFF)/sicklebill/gds_check.txt)" = "PASS gds" ]
+	rm -f $(FLAT_BUILD)/summary.txt $(CLOCK_INSERTION_BUILD)/summary.txt
+	@$(MAKE) --no-print-directory flat-timing || echo "handoff: flat timing has misses; see $(HANDOFF)/flat_timing/summary.txt"
+	cp $(FLAT_BUILD)/summary.txt $(addprefix $(FLAT_BUILD)/,$(addsuffix .log,$(FLAT_SESSIONS))) $(HANDOFF)/flat_timing/
+	@for session in $(FLAT_SESSIONS); do \
+		awk -v session=$$session '$$1 == session && $$5 ~ /^-?[0-9.]+$$/ {found = 1} END {exit !found}' \
+			$(HANDOFF)/flat_timing/summary.txt || { echo "handoff: flat timing $$session has no hold figures"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory clock-insertion \
+		|| echo "handoff: clock insertion misses its limits; see $(HANDOFF)/clock_insertion/summary.txt"
+	cp $(CLOCK_INSERTION_BUILD)/summary.txt $(CLOCK_INSERTION_BUILD)/slow.log $(CLOCK_INSERTION_BUILD)/fast.log $(HANDOFF)/clock_insertion/
+	@for corner in slow fast; do \
+		grep -q "^clk $$corner: [0-9]* sinks, insertion max [0-9.]* ps" $(HANDOFF)/clock_insertion/summary.txt \
+			|| { echo "handoff: no clk insertion at the $$corner corner"; exit 1; }; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs md5sum > MANIFEST
+	@echo "handoff: views and reports in $(HANDOFF)"; du -sh $(HANDOFF)/*
+
+# Short excerpts of the hand-off reports, committed in runs/. HANDOFF_RUN names the runs that the views come from.
+HANDOFF_EXCERPTS = runs/handoff_reports.txt
+
+handoff-excerpts:
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "handoff-excerpts: give HANDOFF_RUN, the runs of the views (e.g. 'S-F7, T-F6')"; exit 1; }
+	$(PYTHON) flow/scripts/handoff_excerpts.py $(HANDOFF) "$(HANDOFF_RUN)" $(HANDOFF_EXCERPTS)
 
 # PICTURES
 # The committed pictures in doc/images are these, scaled down.

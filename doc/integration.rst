@@ -2,22 +2,51 @@
 Sicklebill-PRT integration notes
 ================================
 
-The accelerator carries two instances of ``sicklebill``, one per host DMA port. Each instance is a hard
-block a little over 400 um wide and about 943 um tall, whose outline is fixed at RTL freeze. It adjoins its
-own DMA engine at its bottom edge, where ingest, egress, refill and the core clock and reset sit. The port
-rules are in *Sicklebill-PRT interface*, and the floorplan and clock plan in *Sicklebill-PRT specification*.
+The accelerator carries two instances of ``sicklebill``, one per host DMA port. Each instance is a hard block
+of a spine and eight hardened tiles, and it adjoins its own DMA engine at its bottom edge, where ingest, egress,
+refill, ``clk`` and ``rst_n`` sit. The rules at the ports are in *Sicklebill-PRT interface*, and the floorplan
+and clock plan in *Sicklebill-PRT specification*. Here we give what the chip needs to place, clock, reset,
+power and test the block.
+
+The figures come from the latest layouts, S-F7 for the top and T-F6 for the tile (commit f134654), unless a
+figure names another run. Neither is signed off. Slack is at SS with 5% OCV and 30 ps setup uncertainty, and
+every figure that passes through the tiles' SRAMs rests on their typical-only views, so it is an estimate.
 
 
-Placement
-=========
+Outline and pins
+================
 
-- Place each instance with its bottom edge against its DMA engine. The bottom pins lie within about 120 um of
-  the block's vertical centre line, on M5 and M7, in the order given by the block's LEF.
-- The AHB-Lite slave, ``hclk``, ``hresetn`` and the scan ports are on the left edge beside the base strip, on
-  M4 and M6, and meet the fabric there.
+The block is 432.0 x 953.37 um in S-F7. The outline derived at RTL freeze for the next pass is 438.912 x
+970.380 um (*Sicklebill-PRT specification*, Floorplan), and the LEF of the signed-off run is the one to place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 16 22
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (um)
+   * - bottom
+     - ingest, egress, refill, ``clk``, ``rst_n``
+     - 1,242
+     - M5 and M7, alternating
+     - x 96.1 to 335.9, centred on the die
+   * - left
+     - ``hclk``, ``hresetn``, AHB-Lite, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 122
+     - M4 and M6, alternating
+     - y 4.1 to 33.8
+
+The pin order is the LEF's. ``clk`` sits at x 223.3 um on M5 and ``rst_n`` beside it, between ingest on the left
+and egress on the right.
+
 - We sign off the block placed R0. A mirrored placement has not been checked.
-- The block uses every routing layer over its area (signals to M7, power on M8 and M9). Nothing of the chip may
-  be routed over it.
+- The abstract blocks M1 to M7 over the whole block. M8 and M9 carry only the block's grid, whose straps are its
+  supply pins (see Power), and the abstract leaves them open so that the chip's grid can join them. The chip must
+  still route no signal over the block on M8 or M9, because the block's parasitics were extracted with nothing
+  above its grid, and the return trunk runs on M7 below it.
 
 
 Clocks
@@ -25,72 +54,178 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 14 18 18 50
 
    * - port
-     - frequency
+     - functional
+     - shift
      - source
    * - ``clk``
-     - 1.125 GHz
+     - 1.125 GHz (timed at 888 ps)
+     - 100 MHz
      - the same clock root as the DMA engine
    * - ``hclk``
      - 500 MHz
+     - 100 MHz
      - the fabric clock, asynchronous to ``clk``
 
-The block's ``clk`` insertion from its port to every flop and SRAM clock pin is at most 590 ps (planned
-550 ps), with at most 100 ps of skew. The DMA engine must have the same insertion from the common root, within
-that skew, because the port budgets count from the mean clock arrival at the registers on both sides. The
-budgets are 400 ps for ingest and refill inputs and for egress outputs, and 1.1 ns each way for the AHB-Lite
-ports.
+The port budgets count from the mean clock arrival at the registers, on the block's side and on the DMA
+engine's. The DMA engine must therefore clock its registers on the port paths at the block's mean register
+arrival, counted from the shared root: the chip's delay from the root to the block's ``clk`` pin plus the figure
+below, within the block's skew. The figures below are from the flat analysis of the
+routed top with its eight routed tiles (``make clock-insertion`` and ``make flat-timing``). The limits are 590 ps
+of insertion and 100 ps of skew at SS, and S-F7 misses both. The last column takes the figures of the run that is
+handed off.
 
-In shift mode both clocks run at 100 MHz. A scan chain passes between the ``clk`` and ``hclk`` registers
-through a lockup latch, so in shift mode ``clk`` and ``hclk`` must be driven from one test clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk``, from its pin
+     - S-F7, SS
+     - S-F7, FF
+     - final run, SS
+   * - mean register arrival, which the DMA engine must match
+     - 669.8 ps
+     - 470.3 ps
+     - not yet measured
+   * - latest sink
+     - 718.9 ps
+     - 505.6 ps
+     - not yet measured
+   * - earliest sink
+     - 588.6 ps
+     - 394.4 ps
+     - not yet measured
+   * - skew, latest minus earliest
+     - 130.2 ps
+     - 111.3 ps
+     - not yet measured
+   * - tile clock pins
+     - 436.8 to 470.1 ps
+     - 322.8 to 342.8 ps
+     - not yet measured
+
+``hclk`` is not balanced to ``clk``. Its registers see a mean arrival of 241.0 ps at SS and 133.1 ps at FF, with
+16.6 ps and 3.3 ps of skew (S-F7). The block's Liberty carries the insertion of both clocks as its clock tree
+paths, so chip timing that reads it sees the same latency.
+
+
+Port budgets
+============
+
+Every budget is a time at the block's pin, counted from the mean register arrival of the port's clock, with
+30 ps of setup and 8 ps of hold uncertainty. The block's constraints drive every input from a
+``BUFx2_ASAP7_75t_R`` and load every output with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 28 26
+
+   * - ports
+     - dir
+     - budget at the pin
+     - left to the other side
+   * - ``in_tvalid``, ``in_tdata``, ``in_tkeep``, ``in_tlast``, ``eg_tready``, ``rf_valid``, ``rf_data``
+     - in
+     - arrive by 400 ps, hold 0 ps
+     - the DMA engine's register to the pin, 400 ps
+   * - ``in_tready``, ``eg_tvalid``, ``eg_tdata``, ``eg_tkeep``, ``eg_tlast``, ``eg_tuser``, ``rf_ready``
+     - out
+     - driven by 458 ps (888 - 30 - 400)
+     - 400 ps to the DMA engine's register, its setup included
+   * - AHB-Lite inputs, ``hresetn``
+     - in
+     - arrive by 1,100 ps of the 2,000 ps ``hclk`` period
+     - 1,100 ps
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - driven by 870 ps (2000 - 30 - 1100)
+     - 1,100 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 400 ps in functional mode, where the chains are idle, and 2,000 ps in shift
+     - as the budget
+   * - ``rst_n``
+     - in
+     - asynchronous, with its wire to the synchroniser bounded to 888 ps and no hold requirement; in shift, a
+       synchronous input that arrives by 2,000 ps
+     - 
+
+The streams' budgets were planned against the spine's legs of *Sicklebill-PRT bus plan*, Hop budgets (ingest
+skid to hash, return station 0 to egress). S-F7 does not meet them yet: the flat analysis misses setup by 49.3 ps
+on 617 endpoints, the worst from the ``in_tkeep`` inputs. On the tiles' views the block misses by 38.7 ps on 569
+endpoints, the worst inside the block (from a tile into a clock gate of broadcast station 0).
 
 
 Resets
 ======
 
-- ``hresetn`` is asserted asynchronously and released synchronously to ``hclk``, as AMBA systems provide it.
-  The block uses it directly, without a synchroniser.
-- ``rst_n`` is fully asynchronous and is synchronised inside the block. It must stay low for at least four
-  ``clk`` cycles.
-- At power-up both resets are held low until both clocks run. They may then be released in either order.
-- Either reset may be applied alone. *Sicklebill-PRT interface*, Resets, says what each does and when the
-  ports open again.
+Each clock domain has one reset, active low.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-What the DMA engine must do
-===========================
+   * - reset
+     - rules
+   * - ``rst_n``
+     - Asserted and released asynchronously, and synchronised in the block by two stages. It must stay low for at
+       least four ``clk`` cycles. The core is in reset by the second ``clk`` edge after ``rst_n`` falls (the
+       third if it falls in the first stage's setup and hold window), so the DMA engine must treat every ingest
+       and refill transfer from the fall of ``rst_n`` as lost. After release ``rf_ready`` rises at the fourth or
+       fifth ``clk`` edge, and ``in_tready`` stays low for at least 34 cycles while the tiles clear their
+       tables. The DMA engine must refill the free lists after every core reset.
+   * - ``hresetn``
+     - Asserted asynchronously and released on an ``hclk`` edge, as AMBA systems provide it. The block uses it
+       without a synchroniser as the fabric domain's synchronous reset, so its release must already be
+       synchronous to ``hclk``. The AHB slave takes no transfer while it is low, and takes one in the first
+       ``hclk`` cycle after release.
 
-The DMA engine takes part in the block's rules, which *Sicklebill-PRT interface* states:
-
-- the refill rules, with no host page 0 and an empty-page mark written before each number is sent (Refill
-  stream)
-- keeping egress beats whose ``eg_tkeep`` is all zero (Streams)
-- refilling the free lists after a core reset, and dropping the transfers made as it began (Resets)
-- the stop sequence, with the refill stream running until the block is empty (Enable and the stop sequence)
+At power-up both resets are held low until both clocks run. They may then be released in either order, and
+either may later be applied alone. What each does at the ports is in *Sicklebill-PRT interface*, Resets. In shift
+mode both are held high, and ``test_mode`` bypasses the ``rst_n`` synchroniser.
 
 
 Power
 =====
 
-The block has one supply net and one ground net (``VDD``, ``VSS``). Its power pins are its M9 straps, and its
-own grid runs on M8 and M9 over the whole block, down to the tiles' M6 pins and the spine's rails. The chip's
-grid must meet the M9 straps at the positions that the LEF gives, and keeps its own M8 and M9 wiring out of the
-block's area.
+The block has one supply net and one ground net (``VDD``, ``VSS``), at 0.7 V nominal (SS 0.63 V, FF 0.77 V).
+Its supply pins are the straps of its grid:
 
-The static IR drop of the block is at most 3% per rail, measured from its M9 pins, and is split as 1.5% in the
-tiles and 1.5% at the top. The chip's drop down to the block's pins comes on top of that and is the chip's to
-budget. For the analysis each ``fakeram_256x128`` draws 3 mW and each other macro 1 mW, 216 mW for the block's
-88 macros. The cell power will come from the workload run's activity, and no power analysis has been run yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
+
+   * - layer
+     - direction
+     - straps
+     - size
+   * - M9
+     - vertical
+     - 39 ``VDD``, 40 ``VSS``
+     - 1.6 um wide, 10.8 um pitch for each net, across the whole height
+   * - M8
+     - horizontal
+     - 88 ``VDD``, 88 ``VSS``
+     - 1.6 um wide, 10.8 um pitch for each net, across the whole width
+
+The chip's grid must meet the M9 straps where the LEF gives them. Static IR drop is limited to 3% per rail from
+the block's pins, split as 1.5% in the tiles and 1.5% at the top, and the chip's drop down to the pins comes on
+top of that. The measured drops are 1.19% (8.3 mV) in the tile (T-F3) and 0.71% (4.95 mV) at the top with the
+tiles as abstracts (S-F4). The top with the tiles' grids merged has not been analysed.
+
+The analysis takes 3 mW for each ``fakeram_256x128`` and 1 mW for each other macro. A tile holds eight
+``fakeram_256x128``, one ``fakeram7_256x32`` and two ``fakeregfile_32x46``, 27 mW, so the block's 88 macros
+take 216 mW. The cell power has not yet been taken from the workload's activity.
 
 
-Test mode and scan
+Scan and test mode
 ==================
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 10 74
 
    * - port
      - width
@@ -109,52 +244,110 @@ Test mode and scan
      - 16
      - chain outputs
 
-There are 16 chains at the top. Each threads one chain of four tiles and a share of the spine flops, about
-7,100 flops per chain from the synthesised register counts (an estimate until the chains are stitched).
-Shift runs at 100 MHz. ``rst_n`` and ``hresetn`` are held high during shift. Only the functional and shift
-modes are signed off, so capture timing for ATPG is not part of this delivery.
+Top chain ``j`` threads a share of the spine flops and chain ``j mod 8`` of tiles 0 to 3 (``j < 8``) or tiles 4
+to 7 (``j >= 8``). Every flop is in a chain except the two stages of the ``rst_n`` synchroniser.
+
+- The chains hold 7,912 to 7,987 flops, 812 to 883 of them in the spine (S-F7 with T-F6), so a load takes about
+  80 us at 100 MHz.
+- Chains 2, 5, 7, 9, 11, 12, 14 and 15 return the complement of what was shifted in, because the ASAP7 scan flop
+  has only an inverted output.
+- A chain that passes between ``clk`` and ``hclk`` registers does so through a lockup latch (32 in the spine, 125
+  in each tile). Both clocks run at 100 MHz in shift, and the shift test of the routed top passes with ``hclk``
+  2.5 ns and 7.5 ns behind ``clk`` (``make top-scan-shift``, S-F7).
+
+Only the functional and shift modes are timed, so capture timing for ATPG is not part of this delivery. Shift
+mode misses hold in S-F7 on ``rst_n`` at the synchroniser's asynchronous clear, by 77.3 ps flat and 92.6 ps on
+the block's own views, both at SS.
+
+
+Spine trunks
+============
+
+Two elastic trunks run up the spine, with one station per tile row, and fill its M5 and M7 tracks. This is the
+wiring under the block's area that the chip must leave alone (*Sicklebill-PRT bus plan*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 12 48
+
+   * - trunk
+     - way
+     - bits
+     - layer
+     - repeaters
+   * - broadcast
+     - up
+     - 554
+     - M5
+     - ``BUFx4_ASAP7_75t_R`` every third of a hop (about 76 um), one on the 130 um base leg
+   * - return
+     - down
+     - 571
+     - M7
+     - as the broadcast
+   * - taps to the tiles
+     - across
+     - up to 1,171 a tile
+     - M4
+     - one driver a bit where repair needs it
+
+The stations stand at y 149.1, 377.2, 605.4 and 833.6 um, 228.16 um apart at the rows' mid-heights, with the ingest
+skid and egress register in the 40 um base strip below station 0.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views into ``build/handoff``, running whatever layout stage is out of date:
+``make handoff`` builds the views into ``build/handoff``, runs whatever layout stage is out of date, and fails
+on a view that does not match the block's or the tile's ports. ``make handoff-excerpts`` writes a short
+summary of its reports into the run records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 86
 
    * - view
      - content
    * - GDS
-     - the tile merged with its cell layouts (the kit has no layout for the SRAM macros, so they stay empty cells
-       of their LEF size), and the block with the tiles as their abstracts
+     - the tile, and the block with the tile's own layout merged in its eight places. The kit has no layout for
+       the SRAM macros, so they stay empty cells. The merge reads the library cells of the kit's GDS and of the
+       tile's, so 169 of them hold each shape twice over the same geometry (S-F7).
    * - LEF
-     - abstract of the tile; the block has none yet
+     - the block, 1,366 pins (1,364 signal and two supply) and the obstructions above; the tile, 181.44 x
+       218.16 um with 1,171 signal pins on M4, its supply pins on M6, and M1 to M6 blocked
    * - Liberty
-     - timing model of the tile, one file per corner (SS 0.63 V 100 C, TT, FF 0.77 V 0 C), each written in a
-       session of its own; the block has none yet
+     - a timing model per corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C) of each level, each written in
+       a session of its own from the routed database and that corner's parasitics. The block's has 686 inputs and
+       678 outputs, setup and hold checks on 649 inputs, clock to output on 676 outputs, and the clock tree paths
+       of ``clk`` and ``hclk``. The 35 AHB-Lite inputs that the slave leaves unread have no arc, nor do the
+       constant ``ahb_hreadyout`` and ``ahb_hresp``. The tile's models, and the block's through them, rest on the
+       SRAMs' typical-only views with a 10% derate, so their figures are estimates.
    * - netlist
-     - routed gate netlists of the tile and the block with the scan chains stitched
+     - the routed gate netlists of the tile and the block with the scan chains stitched, and each level's chain
+       record
    * - SPEF
-     - extracted parasitics of the tile and the block
+     - the extracted parasitics of each level at each corner. The kit's extraction rules hold one corner, so the
+       three files are one extraction, equal on every net to the flow's own.
    * - DEF
      - the routed block
    * - SDC
-     - constraints for the functional and shift modes of both levels
+     - the functional and shift modes of both levels. They take the mean register arrival from the sign-off
+       command's SDC helper (``at_mean_arrival``), which the chip's analysis must provide or replace with fixed
+       latencies.
+   * - reports
+     - the worst paths of each level, mode and corner, and the flat timing and clock insertion across the levels
 
-The timing reports of the sign-off run go with them.
+The models are written with ``scan_en`` and ``test_mode`` free, so they hold the arcs of both modes. The chip must
+set both by case analysis, or it also sees the test-mode bypass from ``rst_n`` and ``test_mode`` to ``in_tready``
+and ``rf_ready``. The models leave out the exceptions with ``-through`` or ``-to``, so the crossings between
+``clk`` and ``hclk`` must be constrained at the chip as the block's SDC does.
 
 
 Not yet delivered
 =================
 
-- The block is not signed off. The tile's one full sign-off run (T-F1) missed setup by 2.27 ps, and the top's
-  first routed pass misses its clock latency budget, setup and fast-corner hold (S-F1).
-- The block's GDS holds the tiles as their abstracts, not their layouts, and the block has no LEF or Liberty
-  of its own yet.
-- The placed cell counts of the top and the block, and the insertion and skew across both levels, are not yet
-  measured. The synthesised counts are in *Sicklebill-PRT specification*, Size.
-- One hot partition beside random keys on the other lanes can still stop ingest for a few cycles after a
-  flush (the ``hot`` run).
-- The tile port budgets have not yet been revised from flat timing.
+- The block is not signed off. The last full sign-off runs (T-F3, S-F4) and their misses are in the run records.
+- Flat timing of S-F7 misses setup by 49.3 ps at SS (617 endpoints) and hold by 7.5 ps at FF (50 endpoints) in
+  functional mode, and hold by 77.3 ps (SS, 2 endpoints) and 50.4 ps (FF, 52 endpoints) in shift mode. Its clock
+  misses the insertion and skew limits, as given under Clocks.
+- The merged GDS has not been through LVS, and the merged grid has not been through IR drop analysis.
