@@ -17,6 +17,21 @@ foreach entry $::tile_macro_clocks {
 }
 puts "Clock tree: [llength $::tile_macro_clocks] macro clock pins held off the tree."
 
+# CLOCK GATES
+# The RTL instantiates every clock gate as the regular-threshold ICGx1, to which the tree builder gives a single
+# buffer to drive, and nine in ten flops are gated. The gates take the SLVT cell of the same size and function,
+# which cut the tree's latest flop from 252 to 232 ps at the slow corner before repair (T-C1). A larger gate cut
+# it further (ICGx5, 220 ps), but the simulation models stand in for ICGx1 alone.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "Clock tree: $swapped clock gates on ICGx1_ASAP7_75t_SL."
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M4 and M5 (19 to 20 ohm/um).
 set_wire_rc -clock -layer M5

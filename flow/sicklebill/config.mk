@@ -12,13 +12,14 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/sb_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/sb_tile_slow.lib
 
 # LIBRARIES
-# Setup is repaired at the slow corner and hold at both. RVT gives the flops and clock buffers, LVT the faster
-# logic.
+# Setup is repaired at the slow corner and hold at both. RVT gives the flops and the flow's own buffers, LVT and
+# SLVT the faster logic. The clock trunk, its trees and the clock gates are built from SLVT cells, as in the tile.
+# The size report holds the block's SLVT share to the specification's 28% of cells.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sb_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sb_tile_fast.lib
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export LAYER_PARASITICS_FILE = $(PROJECT_HOME)/flow/top/layer_rc.tcl
 
 # Flops without a scan twin are barred, so every register can be swapped for a scan flop in layout; the reset

@@ -2,8 +2,8 @@
 # Pad buffers go ahead of clock drivers until their sinks reach the latest. A tile's registers are clocked the
 # tile's own tree latency after its clock pin, so a tile pin counts with that latency added: the mean of the
 # shortest and longest clock tree paths in the tile's slow view. Each tile driver, each register root of
-# clock_trunk.tcl and each clock gate is padded by its own sinks, and last a round of smaller buffers takes up what
-# is left. A tree counts by the mean latency of its registers at the slow corner, after its part's tap. The feeds
+# clock_trunk.tcl and each clock gate is padded by its own sinks, first with larger buffers and then with smaller
+# ones. A tree counts by the mean latency of its registers at the slow corner, after its part's tap. The feeds
 # to the taps are made equal in length by the router instead. hclk's roots and gates are balanced among
 # themselves in the same way.
 global trunk_cells
@@ -91,7 +91,9 @@ proc mean_arrival {pins} {
 }
 
 # A target counts from the output of its part's tap (or of hclk's feed), so that the estimate of the feeds, which
-# is far off on their long wires, does not enter the balance.
+# is far off on their long wires, does not enter the balance. The roots and gates of a part count from the far end
+# of its tap net, at the input of its gates root, for the same reason: the base strip's tap stands one step above
+# its roots, and the estimate of that net alone put the base's trees 50 ps after the rows'.
 set ::reference [dict create]
 
 proc latencies {targets} {
@@ -137,38 +139,79 @@ proc pad {driver master} {
   $cell setLocation {*}[$inst getLocation]
   $cell setPlacementStatus PLACED
   lappend trunk_cells $name
+  return $name
 }
 
-# Pads each driver until the mean latency of its sinks reaches the latest, by whole pad buffers: the delay of one
-# is measured on the first driver that needs it.
-proc balance {targets master} {
+# Takes a pad out again, joining its input net to what it drove.
+proc unpad {name} {
+  global trunk_cells
+  set block [ord::get_db_block]
+  set cell [$block findInst $name]
+  set feed [[$cell findITerm A] getNet]
+  set net [[$cell findITerm Y] getNet]
+  set held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $feed
+    $inst setDoNotTouch $kept
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  $feed setDoNotTouch $held
+  set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $name]
+}
+
+# Every target is padded towards one aim, the latest target as the tree left it, which stays fixed. Coarse pads
+# go in while the target stays at or below the aim, then fine pads while each brings the target nearer, and a pad
+# comes out again where the target has ended past the aim and is nearer without it. Pads on one target move the
+# others that share its nets, so the targets are swept three times. The first balance aimed at the latest target
+# of each round and rounded the pads, so the aim rose round by round: every tile driver, the latest target to
+# start with, took two pads (73 ps at the slow corner, S-F7) and the gates and roots as many more.
+proc balance {targets coarse fine} {
+  set found [latencies $targets]
+  set aim [tcl::mathfunc::max {*}[dict values $found]]
+  set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $found] 0]
+  utl::info FLW 981 [format "clock balance: aim %.1f ps after the tap, set by %s" $aim $latest]
   set pads [dict create]
-  set step 0.0
-  for {set round 0} {$round < 3} {incr round} {
+  for {set sweep 0} {$sweep < 3} {incr sweep} {
     set found [latencies $targets]
-    set latest [tcl::mathfunc::max {*}[dict values $found]]
-    set added 0
     dict for {driver latency} $found {
-      set gap [expr {$latest - $latency}]
-      if {$step == 0.0} {
-        if {$gap < 10} continue
-        pad $driver $master
-        dict incr pads $driver
-        set step [expr {[dict get [latencies [dict create $driver [dict get $targets $driver]]] $driver] - $latency}]
-        utl::info FLW 981 [format "clock balance: a %s adds %.1f ps" [$master getName] $step]
-        set gap [expr {$gap - $step}]
-        incr added
+      if {$sweep > 0 && abs($aim - $latency) < 5} continue
+      set pins [dict create $driver [dict get $targets $driver]]
+      while {$latency > $aim && [dict exists $pads $driver] && [llength [dict get $pads $driver]]} {
+        lassign [lindex [dict get $pads $driver] end] name master
+        unpad $name
+        set next [dict get [latencies $pins] $driver]
+        if {abs($aim - $next) >= abs($aim - $latency)} {
+          set name [pad $driver $master]
+          dict set pads $driver [lreplace [dict get $pads $driver] end end [list $name $master]]
+          break
+        }
+        dict set pads $driver [lrange [dict get $pads $driver] 0 end-1]
+        set latency $next
       }
-      set count [expr {int(round($gap / $step))}]
-      for {set index 0} {$index < $count} {incr index} {
-        pad $driver $master
-        dict incr pads $driver
-        incr added
+      foreach master [list $coarse $fine] {
+        while {$latency < $aim} {
+          set name [pad $driver $master]
+          set next [dict get [latencies $pins] $driver]
+          set kept [expr {$master eq $coarse ? $next <= $aim : abs($aim - $next) < abs($aim - $latency)}]
+          if {!$kept} {
+            unpad $name
+            break
+          }
+          set latency $next
+          dict lappend pads $driver [list $name $master]
+        }
       }
     }
-    if {$added == 0} break
   }
-  return $pads
+  estimate_parasitics -placement
+  return [dict map {driver added} $pads {llength $added}]
 }
 
 # DRIVERS, ROOTS AND GATES
@@ -178,20 +221,25 @@ for {set number 0} {$number < 8} {incr number} {
   dict set ::reference clk_tile${number}_driver clk_tap_row[expr {$number / 2}]_buffer/Y
 }
 foreach part {base row0 row1 row2 row3} {
+  set start clk_tap_${part}_buffer/Y
+  if {[$block findInst clk_${part}_gates_root] ne "NULL"} {
+    set start clk_${part}_gates_root/A
+  }
   set net [$block findNet clk_$part]
   if {$net ne "NULL"} {
     dict set targets clk_${part}_root [clock_sinks $net]
-    dict set ::reference clk_${part}_root clk_tap_${part}_buffer/Y
+    dict set ::reference clk_${part}_root $start
   }
   set gates [$block findNet clk_${part}_gates]
   if {$gates eq "NULL"} continue
   foreach gate [clock_gates $gates] {
     dict set targets [$gate getName] [clock_sinks [[$gate findITerm GCLK] getNet]]
-    dict set ::reference [$gate getName] clk_tap_${part}_buffer/Y
+    dict set ::reference [$gate getName] $start
   }
 }
-set pads [balance $targets [$db findMaster BUFx4_ASAP7_75t_R]]
-set fine [balance $targets [$db findMaster BUFx2_ASAP7_75t_R]]
+set coarse_pad [$db findMaster BUFx4_ASAP7_75t_R]
+set fine_pad [$db findMaster BUFx2_ASAP7_75t_R]
+set pads [balance $targets $coarse_pad $fine_pad]
 
 # FABRIC CLOCK
 set fabric [dict create]
@@ -207,8 +255,7 @@ if {$gates ne "NULL"} {
     dict set ::reference [$gate getName] clk_fabric_feed_buffer/Y
   }
 }
-set pads [dict merge $pads [balance $fabric [$db findMaster BUFx4_ASAP7_75t_R]]]
-set fine [dict merge $fine [balance $fabric [$db findMaster BUFx2_ASAP7_75t_R]]]
+set pads [dict merge $pads [balance $fabric $coarse_pad $fine_pad]]
 
 set found [latencies $targets]
 set latest [tcl::mathfunc::max {*}[dict values $found]]
@@ -219,7 +266,7 @@ dict for {driver latency} $found {
   lappend all {*}$times
   utl::info FLW 982 [format "clock balance: %-28s mean %6.1f ps, %6.1f to %6.1f, %2d pad buffers" $driver $latency \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-    [expr {([dict exists $pads $driver] ? [dict get $pads $driver] : 0) + ([dict exists $fine $driver] ? [dict get $fine $driver] : 0)}]]
+    [expr {[dict exists $pads $driver] ? [dict get $pads $driver] : 0}]]
 }
 utl::info FLW 983 [format "clock balance: means within %.1f ps, tile registers and spine registers from %.1f to %.1f ps" \
   [expr {$latest - $earliest}] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]

@@ -19,13 +19,14 @@ set centre [expr {($die_left + $die_right) / 2}]
 # on, which made the tree builder and the balance below misjudge long clock nets.
 set_wire_rc -clock -layer M5
 
-# The trunk and the trees take LVT cells, which are about a fifth faster than RVT at the slow corner, because the
-# clock's insertion is over its limit. The feeds are inverter chains: an inverter stage is about half a buffer's
-# delay, and most of a feed's delay is its wire charged through the drivers, which more stages do not shorten.
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set root_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set tile_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set feed_master [$db findMaster INVx13_ASAP7_75t_L]
+# The trunk and the trees take SLVT cells, which are about a sixth faster than LVT and a third faster than RVT
+# at the slow corner, because the clock's insertion is over its limit. The feeds are inverter chains: an inverter
+# stage is about half a buffer's delay, and most of a feed's delay is its wire charged through the drivers, which
+# more stages do not shorten.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set tile_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set feed_master [$db findMaster INVx13_ASAP7_75t_SL]
 
 # New cells are kept from later steps once wired.
 proc add_clock_cell {master name x y input output} {
@@ -92,8 +93,14 @@ set step [expr {$reach / ($stages - 1)}]
 set lane [expr {-2 * 3.0}]
 set part_nets [dict create]
 set tap_net [dict create]
+
+# The base strip's feed would turn inside its third segment, whose ends then stood 11 um apart: the router did not
+# lengthen that segment to the others, and the base tap came 55 ps before the rows' taps at the slow corner (S-F7),
+# which set the earliest spine registers. The base feed therefore turns at its fourth inverter, three steps up,
+# so that each of its segments is a full step, and its tap stands one step above the port and drives the base
+# roots down the tap net.
 dict for {part target} $targets {
-  set turn [expr {($start + $reach + $target) / 2}]
+  set turn [expr {$part eq "base" ? $start + 3 * $step : ($start + $reach + $target) / 2}]
   set x [expr {$centre + $lane}]
   set lane [expr {$lane + 3.0}]
   set net $root_net
@@ -210,8 +217,18 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 set names [lmap net $tree_nets { $net getName }]
 utl::info FLW 972 "clock trunk: trees on [llength $names] nets, [expr {[llength $names] - [llength $root_nets]}] behind clock gates"
 
+# CLOCK GATES
+# The RTL instantiates every clock gate as the regular-threshold ICGx1. The gates take the SLVT cell of the same
+# size and function, as the tile's do, since each one stands between a tap and some 560 registers.
+set gate_master [$db findMaster ICGx1_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+  }
+}
+
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets {clk_trunk_* clk_feed_* clk_tap_* clk_tile* clk_fabric_feed}]
 
-set ::env(CTS_ARGS) [list -clk_nets $names -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40]
+set ::env(CTS_ARGS) [list -clk_nets $names -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40]
