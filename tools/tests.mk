@@ -70,10 +70,12 @@ reset-x-fault:
 	echo "reset-x-fault: $(TESTS_RESET_X_FAULT) fails the unknown value check as expected"
 
 # TOP SCAN SHIFT
-# The top's routed netlist runs with the tile's routed netlist in its eight places. Chain j is expected to hold its
-# spine share from the top's stitching report and chain j mod 8 of each of its four tiles. The flop and latch counts
-# of both netlists must match their reports first. The test runs once for each hclk lag behind clk, in ns of the
-# 10 ns shift period: 2.5 needs the lockup latches into the hclk flops and 7.5 those out of them.
+# The top's routed netlist runs with the tile's routed netlist in its eight places. Chain j is expected to hold
+# chain j mod 8 of each of its four tiles, which the RTL strings from scan_in[j], and the spine share that the top's
+# stitching report gives between the last tile and scan_out[j]. The report must show four tiles in every chain, and
+# the flop and latch counts of both netlists must match their reports first. The test runs once for each hclk lag
+# behind clk, in ns of the 10 ns shift period: 2.5 needs the lockup latches into the hclk flops and 7.5 those out
+# of them.
 TOP_SCAN_SHIFT ?= build/top_scan_shift
 TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_SCAN_RECORD ?= $(TOP_REPORTS)/scan_chains.txt
@@ -89,8 +91,8 @@ top_scan_shift = missing=$$(for file in $(1) $(TOP_SCAN_RECORD) $(TOP_SCAN_TILE_
 	{ [ -z "$$missing" ] || { echo "top scan shift: missing $$missing"; false; }; } && \
 	mkdir -p $(2) && $(TOP_SCAN_VT) $(1) > $(2)/sicklebill.v && $(TOP_SCAN_VT) $(TOP_SCAN_TILE_NETLIST) > $(2)/sb_tile.v && \
 	awk 'NR == FNR { if ($$1 == "chain") { tile[$$2] = $$4; tile_chains++ }; next } \
-		$$1 ~ /^[0-9]+$$/ { spine = $$2 + $$3 + $$4 + $$6; if (!tile_chains || !(($$1 % tile_chains) in tile)) exit 1; \
-		printf "%d %d %d %d %d %d\n", $$1, spine + $$5 * tile[$$1 % tile_chains], spine, $$2 ? 2 : 0, $$5, tile[$$1 % tile_chains] }' \
+		$$1 ~ /^[0-9]+$$/ { spine = $$4 + $$5 + $$6; if (!tile_chains || !(($$1 % tile_chains) in tile) || $$2 != 4) exit 1; \
+		printf "%d %d %d %d %d %d\n", $$1, spine + $$2 * tile[$$1 % tile_chains], spine, $$5 ? 2 : 0, $$2, tile[$$1 % tile_chains] }' \
 		$(TOP_SCAN_TILE_RECORD) $(TOP_SCAN_RECORD) > $(2)/lengths.txt && \
 	spine=$$($(TOP_SCAN_FLOPS) $(2)/sicklebill.v) && tile=$$($(TOP_SCAN_FLOPS) $(2)/sb_tile.v) && \
 	latches=$$(grep -cE '^ *DLLx[0-9]_ASAP7_75t_R ' $(2)/sicklebill.v) && tiles=$$(grep -cE '^ *sb_tile ' $(2)/sicklebill.v) && \
