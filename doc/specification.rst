@@ -997,10 +997,17 @@ Scan and clock gating
 =====================
 
 Every flop except the two ``rst_n`` synchroniser stages is a scan flop. The tile has 8 chains and the top 16.
-Top chain ``j`` threads chain ``j mod 8`` of tiles 0 to 3 (``j < 8``) or tiles 4 to 7 (``j >= 8``), with a
-share of the spine flops. A chain that passes between the ``clk`` and ``hclk`` registers does so through a
-lockup latch, and no chain ends on a synchroniser's first stage. In RTL, ``scan_out`` is tied to 0 at both
-levels, and the chains are stitched in the layout flow.
+The top's RTL runs chain ``j`` from ``scan_in[j]`` through chain ``j mod 8`` of four tiles to ``scan_out[j]``:
+tiles 0, 1, 3 and 2 for ``j < 8``, and 4, 5, 7 and 6 for ``j >= 8``. Each chain crosses the spine in its lower
+row, climbs one row on the right and crosses back, so no link between two tiles is longer than the spine's width
+or one row pitch, and it leaves the last tile at the foot of the spine's upper row.
+
+Layout inserts the chain's share of the spine flops between the last tile and ``scan_out[j]``, and leaves every
+tile pin as the RTL connects it. The share runs down one strip of the spine through the station flops of the
+chain's two rows, through a share of the fabric (``hclk``) flops between two lockup latches, and through a share
+of the base strip to the scan pins. A chain that passes between the ``clk`` and ``hclk`` registers does so
+through a lockup latch, and no chain ends on a synchroniser's first stage. The tile's RTL ties its own
+``scan_out`` to 0, and its chains are stitched in the tile's layout.
 
 As stitched, a tile holds 14,184 scan flops in eight chains of 1,773 (commit cfb0e39), with a lockup latch
 wherever a chain passes from one clock gate's branch to another. The spine's 13,440 flops (commit 227983d) make

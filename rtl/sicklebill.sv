@@ -45,10 +45,7 @@ module sicklebill
   // scan
   input  logic                scan_en,
   input  logic                test_mode,
-  // The chains are stitched in the layout flow, so scan_in is unread here.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TOP_CHAINS-1:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [TOP_CHAINS-1:0] scan_out
 );
 
@@ -162,9 +159,8 @@ module sicklebill
   logic [TILES-1:0][PIPES-1:0]             fl_pop;
   logic [TILES-1:0]                        tile_ready;
   logic [TILES-1:0]                        flush_done;
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TILES-1:0][TILE_CHAINS-1:0]       tile_scan_in;
   logic [TILES-1:0][TILE_CHAINS-1:0]       tile_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // INGEST AND HASH
   // Index r of the broadcast chain is the input of station r.
@@ -644,7 +640,7 @@ module sicklebill
     .flush_done (flush_done[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ({TILE_CHAINS{1'b0}}),
+    .scan_in    (tile_scan_in[0]),
     .scan_out   (tile_scan_out[0])
   );
 
@@ -670,7 +666,7 @@ module sicklebill
     .flush_done (flush_done[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ({TILE_CHAINS{1'b0}}),
+    .scan_in    (tile_scan_in[1]),
     .scan_out   (tile_scan_out[1])
   );
 
@@ -696,7 +692,7 @@ module sicklebill
     .flush_done (flush_done[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ({TILE_CHAINS{1'b0}}),
+    .scan_in    (tile_scan_in[2]),
     .scan_out   (tile_scan_out[2])
   );
 
@@ -722,7 +718,7 @@ module sicklebill
     .flush_done (flush_done[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ({TILE_CHAINS{1'b0}}),
+    .scan_in    (tile_scan_in[3]),
     .scan_out   (tile_scan_out[3])
   );
 
@@ -748,7 +744,7 @@ module sicklebill
     .flush_done (flush_done[4]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ({TILE_CHAINS{1'b0}}),
+    .scan_in    (tile_scan_in[4]),
     .scan_out   (tile_scan_out[4])
   );
 
@@ -774,7 +770,7 @@ module sicklebill
     .flush_done (flush_done[5]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ({TILE_CHAINS{1'b0}}),
+    .scan_in    (tile_scan_in[5]),
     .scan_out   (tile_scan_out[5])
   );
 
@@ -800,7 +796,7 @@ module sicklebill
     .flush_done (flush_done[6]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ({TILE_CHAINS{1'b0}}),
+    .scan_in    (tile_scan_in[6]),
     .scan_out   (tile_scan_out[6])
   );
 
@@ -826,13 +822,25 @@ module sicklebill
     .flush_done (flush_done[7]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ({TILE_CHAINS{1'b0}}),
+    .scan_in    (tile_scan_in[7]),
     .scan_out   (tile_scan_out[7])
   );
 
   // SCAN
-  // The chains are stitched in the layout flow and stay open here.
-  assign scan_out = {TOP_CHAINS{1'b0}};
+  // Chain j passes through chain j mod 8 of four tiles, across the spine in the lower row of the pair, up on the
+  // right and back across: tiles 0, 1, 3, 2 for j < 8 and 4, 5, 7, 6 for j >= 8. Layout inserts the spine's own
+  // scan flops between the last tile and scan_out.
+  assign tile_scan_in[0] = scan_in[TILE_CHAINS-1:0];
+  assign tile_scan_in[1] = tile_scan_out[0];
+  assign tile_scan_in[3] = tile_scan_out[1];
+  assign tile_scan_in[2] = tile_scan_out[3];
+  assign scan_out[TILE_CHAINS-1:0] = tile_scan_out[2];
+
+  assign tile_scan_in[4] = scan_in[TOP_CHAINS-1:TILE_CHAINS];
+  assign tile_scan_in[5] = tile_scan_out[4];
+  assign tile_scan_in[7] = tile_scan_out[5];
+  assign tile_scan_in[6] = tile_scan_out[7];
+  assign scan_out[TOP_CHAINS-1:TILE_CHAINS] = tile_scan_out[6];
 
 
 

@@ -43,7 +43,7 @@ model = ["models/fakeregfile_32x46.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in and stitched in layout; scan_out is tied low in the RTL"
+reason = "the spine's scan flops are swapped in and stitched in layout between the last tile of each chain and scan_out, which the RTL drives from that tile directly"
 
 [[allow]]
 what = "constant_output"
@@ -66,13 +66,22 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where each scan chain passes between the core (clk) and fabric (hclk) flops"
 
 # PORTS
-# Budgets that the specification's limits leave open: hresetn has the AHB-Lite budget, the scan ports in
-# functional mode the streams' budget (each chain starts and ends on base strip flops), the clocks and resets the
-# same driver as every port, and in scan shift every port at least the streams' budget.
+# Budgets that the specification's limits leave open: hresetn has the AHB-Lite budget, the clocks and resets the
+# same driver as every port, and in scan shift every port at least the streams' budget. In functional mode scan_en
+# holds every scan input unread, and the scan ports' budgets only keep the shift paths timed in layout: scan_out
+# leaves a base strip flop and has the streams' budget, and scan_in, which drives a tile pin up to row 2 and meets
+# the tile's early clock there, has none.
 [[timing.port]]
 name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
