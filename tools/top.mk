@@ -25,7 +25,9 @@ top_def = ODB_FILE=$(TOP_RESULTS)/$(1).odb DEF_FILE=$(TOP_RESULTS)/$(1).def layp
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its files or its settings change, so the stages that depend
 # on it follow content rather than time. A stage's settings are the lines of the configuration above the heading
-# of the next stage's section, so that a later stage's setting redoes no earlier stage.
+# of the next stage's section, so that a later stage's setting redoes no earlier stage. The netlist's stamp also
+# holds the constraints, since the flow copies them at the floorplan and a change of them alone may leave the
+# netlist as it was.
 define top_stamp
 $(TOP_STAMPS)/$(1).md5: $(2) top-always
 	@mkdir -p $$(@D)
@@ -35,7 +37,7 @@ endef
 top_settings = $(shell awk '/^# $(1)$$/ {exit} {print}' $(TOP_CONFIG) | md5sum | cut -d' ' -f1)
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(wildcard rtl/*.sv) tools/top_synth.tcl constraints/sicklebill.func.sdc constraints/sicklebill.flow.sdc $(TOP_TILE_VIEWS)/sb_tile_slow.lib,$(call top_settings,FLOORPLAN)))
-$(eval $(call top_stamp,netlist,$(TOP_RESULTS)/1_2_yosys.v,))
+$(eval $(call top_stamp,netlist,$(TOP_RESULTS)/1_2_yosys.v constraints/sicklebill.func.sdc constraints/sicklebill.flow.sdc,))
 $(eval $(call top_stamp,floorplan,flow/top/layer_rc.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/macros.tcl flow/top/guides.tcl flow/top/pdn.tcl $(TOP_TILE_VIEWS)/sb_tile.lef $(TOP_TILE_VIEWS)/sb_tile_slow.lib $(TOP_TILE_VIEWS)/sb_tile_fast.lib,$(call top_settings,PLACEMENT)))
 $(eval $(call top_stamp,place,constraints/sicklebill.func.sdc constraints/sicklebill.flow.sdc flow/top/port_buffers.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl,$(call top_settings,CLOCK TREE)))
 $(eval $(call top_stamp,groute,flow/top/groute.tcl,))
