@@ -146,22 +146,24 @@ module sb_ingest
   assign out_flush = head_flush;
 
   // STATUS AND EVENTS
-  logic [2:0] lane_count;
-
-  always_comb begin
-    lane_count = 3'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_count = lane_count + {2'b00, port_lanes[lane]};
-    end
-  end
+  // The accepted lanes are registered at the port and counted behind the register, which keeps the adders off
+  // the input paths. The counters see the count in the cycle after the beat.
+  logic [LANES-1:0] accepted_lanes;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      accepted_tuples <= 3'd0;
+      accepted_lanes <= '0;
       stalled <= 1'b0;
     end else begin
-      accepted_tuples <= port_accept ? lane_count : 3'd0;
+      accepted_lanes <= port_accept ? port_lanes : '0;
       stalled <= in_tvalid & ~in_tready;
+    end
+  end
+
+  always_comb begin
+    accepted_tuples = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      accepted_tuples = accepted_tuples + {2'b00, accepted_lanes[lane]};
     end
   end
 
