@@ -21,7 +21,10 @@ module sb_reset_sync (
     end
   end
 
-  // test bypass
-  assign reset_out_n = test_mode ? reset_in_n : stage_second;
+  // TEST BYPASS
+  // In test mode a released reset_in_n raises the output at once, and the stages' clear asserts it as in
+  // functional mode. The bypass is an OR with the gated raw reset, because synthesis built a multiplexer here with
+  // a consensus term through which the raw reset reached the core beside the stages while test_mode was 0.
+  assign reset_out_n = stage_second | (test_mode & reset_in_n);
 
 endmodule
