@@ -33,6 +33,9 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # With the synchroniser bypassed, the tester drives rst_n as a synchronous input on clk.
 set_input_delay {*}$core -max 2000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
+# While test_mode is 1 a released rst_n holds the synchroniser's output high whatever its stages hold, so the
+# release of their asynchronous clear has no removal requirement. Recovery keeps the input budget.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.u_reset_sync.stage_*/RESETN}]   ;# bypassed synchroniser
 
 # INGEST, EGRESS AND REFILL
 # The tester holds the functional ports during shift, and they keep their functional budgets.
