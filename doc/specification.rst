@@ -69,8 +69,11 @@ There is one reset per clock domain, both active low.
 - ``hresetn`` is asserted asynchronously and released on an ``hclk`` edge, as AMBA systems provide it. The
   fabric domain uses it directly as a synchronous reset, so the AHB slave takes a transfer in the first
   ``hclk`` cycle after release.
-- ``rst_n`` is asynchronous. It goes through ``sb_reset_sync`` (two stages, asynchronous assertion, bypassed
-  when ``test_mode = 1``), whose output ``core_reset`` is the synchronous reset of the spine. No ASAP7 scan
+- ``rst_n`` is asynchronous. It goes through ``sb_reset_sync`` (two stages, asynchronous assertion), whose
+  output ``core_reset`` is the synchronous reset of the spine. When ``test_mode = 1`` a release of ``rst_n``
+  reaches the output at once, and assertion still clears the stages; the bypass is an OR of the second stage
+  with ``rst_n`` gated by ``test_mode``, so that in functional mode ``rst_n`` reaches nothing but the stages'
+  clear pins. No ASAP7 scan
   flop has an asynchronous reset, which is why the core uses it synchronously. The two synchroniser stages are
   the only flops outside the scan chains.
 - The spine units and the tiles take their reset from ``core_reset`` through one register stage, so all core
