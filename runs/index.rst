@@ -254,6 +254,25 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - 432.0 x 953.4 um
 
+   * - T-C1
+     - sb_tile
+     - clock tree, SLVT clock gates (2f0b029)
+     - -32.9
+     - not recorded
+     - +4.0 (FF)
+     - not run
+     - not run
+     - 181.4 x 218.2 um
+   * - S-C1
+     - sicklebill
+     - clock tree, fixed balance aim, SLVT trunk and gates (2f0b029, T-F6 views)
+     - -105.4
+     - not recorded
+     - -207.3 (SS), -181.1 (FF)
+     - not run
+     - not run
+     - 432.0 x 953.4 um
+
 Each run that decided something has a record of its own in this folder, titled by its run:
 
 - T-P1, return ready into the drain pick
@@ -266,3 +285,4 @@ Each run that decided something has a record of its own in this folder, titled b
 - S-F1, the top's first pass to GDS and sign-off, and S-F2, the same flow on the routed tile
 - S-F3 to S-F6, the top's clock trunk on the routed tile, with T-F4 and T-F5
 - T-F3 and S-F4, the full sign-off runs of both levels
+- T-C1 and S-C1, the tile's tree and the spine's trees
