@@ -91,8 +91,8 @@ $(TOP_RESULTS)/4_cts.def: $(TOP_RESULTS)/3_6_place_repair_timing.def $(TOP_STAMP
 
 # ROUTING
 # Global route with repair, detailed route and filler cells. Detailed routing starts only if the global route, as
-# its last update after repair left it, overflows by no more than TOP_OVERFLOW_LIMIT. The router writes a report
-# only when something overflows, so the old ones go first, and the newest one counts; an update that
+# its last update after repair left it, is within the derated capacity (TOP_OVERFLOW_LIMIT, 0). The router writes
+# a report only when something overflows, so the old ones go first, and the newest one counts; an update that
 # clears the overflow writes none, which leaves the earlier report to count.
 # The routed database is then repaired on its extracted parasitics (routed_repair.tcl), which keeps the one before
 # as 5_route_unrepaired.odb.
@@ -127,7 +127,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_STAMPS)/final.md5
 # GLOBAL ROUTE TRIAL
 # The placed top is routed globally on its layers with the platform's derating. The database, DEF, guides, the
 # router's congestion report and its overflow summed by floorplan zone stay in build/sicklebill/groute. The
-# target fails on more overflow than TOP_OVERFLOW_LIMIT, 0 unless given.
+# target fails on any overflow, as the route target does; TOP_OVERFLOW_LIMIT serves both.
 TOP_GROUTE = $(TOP_WORK)/groute
 TOP_OVERFLOW_LIMIT ?= 0
 TOP_LAYERS = $(call top_orfs_value,MIN_ROUTING_LAYER)-$(call top_orfs_value,MAX_ROUTING_LAYER)
