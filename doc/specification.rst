@@ -723,41 +723,126 @@ Floorplan
 Four tile rows stand on a 40 um base strip, with a 64 um spine column up the centre between the left and right
 tiles of each row. The die follows from the tile::
 
-   width  = 2 x 181.44 + 64 (spine) + channels
-   height = 40 (base strip) + 4 x 218.16 + 3 x 10 + margins
+   width  = 2 x 172.8 + 64 (spine) + margins
+   height = 40 (base strip) + 4 x 237.6 + 3 x 10 + margins
 
-The height is about 943 um and the width a little over 430 um, about 1:2.2.
+which the top's floorplan rounds to its grids as 414.72 x 1030.86 um, 1:2.49.
 
 .. image:: images/sb_tile_place.png
    :width: 300
    :alt: placed tile
 
 The placed tile (T-F6, commit f134654), shown with the spine edge on the left: the logic column with the free
-list and the tail tables, and the pool's two rows of mirrored bank pairs on the right.
+list and the tail tables, and the pool's two rows of mirrored bank pairs on the right. The picture is of the
+outline before RTL freeze.
 
-**Outline at RTL freeze.** The RTL is frozen at commit d9fce72 (see Size). The tile placed at that commit
-(T-F4) fills 53.93% of its 177.984 x 213.840 um core with cells, taps and macros. At 52% and the same aspect
-the core is 181.440 x 217.992 um, and with the present margins the tile is 184.896 x 222.480 um (107 sites
-wide). The die then follows from the formula above as the top's floorplan computes it:
+**Outline.** The outline was set at RTL freeze (commit d9fce72, see Size) and is held by the locked limits: a
+tile of at most 41,300 um2, a die of at most 430,000 um2 with a height of 2.4 to 2.6 times its width, and plain
+channels between tiles of at most 12 um. We derive it from the tile, because the tile's aspect sets the die's:
 
-.. list-table::
+- *Height.* The pool's two bank rows (84.0 um each), the flipped bottom row's 1.08 um lift onto the M4 tracks
+  and the 2.4 um above the top row take 171.48 um of the core. Every further row goes to the strip between the
+  bank rows. With the die's margins the die is about ``4h + 80`` um tall and ``2w + 69`` um wide, so at a fixed
+  tile area the die's aspect follows the tile's height.
+- *Width.* The tile placed at RTL freeze (T-F4) holds 20,526 um2 of cells, taps and macros. At 52% that is a
+  core of 39,473 um2, and the width is the whole number of 1.728 um steps that gives it over the core's height.
+- *Pin edge.* The tile's 1,171 signal pins stand on every third M4 track of the spine-facing edge, which takes
+  169 um of the edge at any of the heights below.
+
+.. list-table:: Outline candidates at 52%
    :header-rows: 1
 
-   * - outline
-     - width (um)
-     - height (um)
-     - area
-   * - tile
-     - 184.896
-     - 222.480
-     - 41,136 um2
-   * - die
-     - 438.912
-     - 970.380
-     - 0.4259 mm2, 1:2.21
+   * - tile (um)
+     - rows, steps
+     - tile area (um2)
+     - strip (um)
+     - die (um)
+     - die area (um2)
+     - aspect
+   * - 176.256 x 233.28
+     - 108, 102
+     - 41,117
+     - 57.48
+     - 421.632 x 1013.85
+     - 427,472
+     - 2.405
+   * - 174.528 x 235.44
+     - 109, 101
+     - 41,091
+     - 59.64
+     - 418.176 x 1022.49
+     - 427,581
+     - 2.445
+   * - **172.8 x 237.6**
+     - **110, 100**
+     - **41,057**
+     - **61.80**
+     - **414.72 x 1030.86**
+     - **427,518**
+     - **2.486**
+   * - 171.072 x 239.76
+     - 111, 99
+     - 41,016
+     - 63.96
+     - 411.264 x 1039.50
+     - 427,509
+     - 2.528
 
-The channels between tile rows are 10.032 um. The layouts of this pass still use the tile of 181.44 x
-218.16 um and the die of 432.0 x 953.37 um; the derived outline is for the next pass.
+We take 110 rows and 100 steps, the candidate nearest 1:2.5. The core is 169.344 x 233.28 um, which the
+cells, taps and macros of RTL freeze fill to 51.96%, and the wider strip leaves room for the next change to
+the tile's RTL. The channels between tile rows are 10.08 um and the spine 65.664 um.
+
+The top below was placed on the views of the placed tile T-O7 (``make tile-views-placed``, with ideal clocks),
+and its global route trial has no clock trunk yet. The top's route after its trunk has not been run on this
+outline.
+
+.. list-table:: Outline as laid out
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - tile
+     - 41,300 um2
+     - 172.8 x 237.6 um, 41,057 um2
+     - T-O7
+   * - tile utilisation after placement
+     - 52%, check bound 47 to 57%
+     - 52.1% (8,775 um2 of cells and taps, 11,791 um2 of macros)
+     - T-O7, ``make tile-check``
+   * - die
+     - 430,000 um2
+     - 414.72 x 1030.86 um, 427,518 um2
+     - S-O2, ``make top-place``
+   * - aspect
+     - 2.4 to 2.6
+     - 2.486
+     - S-O2
+   * - channels between tile rows
+     - 12 um
+     - 10.08 um
+     - S-O2
+   * - tile setup after placement, slow corner
+     - 0 ps
+     - +1.6 ps, TNS 0
+     - T-O7, ``make tile-place``
+   * - tile global route after the clock tree
+     - 0 tracks of overflow
+     - 73 (fails), setup -25.6 ps
+     - T-O7, ``make tile-grt``
+   * - top cells after placement
+     - none
+     - 8,867 um2, 9.4% of the core beside the tiles
+     - S-O2, ``make top-report``
+   * - top setup after placement, slow corner
+     - 0 ps
+     - +15.8 ps, TNS 0 (hold +14.2 ps)
+     - S-O2, ``make top-report``
+   * - top global route trial
+     - 0 tracks of overflow
+     - 0
+     - S-O2, ``make top-groute``
 
 .. list-table::
    :header-rows: 1
@@ -767,19 +852,19 @@ The channels between tile rows are 10.032 um. The layouts of this pass still use
      - place
      - size or pitch
    * - base strip
-     - y 0 to 40 um, full width
-     - 40 um high
+     - y 0 to 40.128 um, full width
+     - 40.128 um high
    * - tile row ``r``
-     - y ``40 + 228.16r`` to ``258.16 + 228.16r`` um
-     - tiles 181.44 x 218.16 um, 10 um channel between rows
+     - y ``40.128 + 247.68r`` to ``277.728 + 247.68r`` um
+     - tiles 172.8 x 237.6 um, 10.08 um channel between rows
    * - spine
      - centre of the die
-     - 64 um wide
+     - 65.664 um wide
    * - stations of row ``r``
-     - spine, at the row's mid-height (y 149.1, 377.2, 605.4, 833.6 um)
-     - 228.16 um apart
+     - spine, at the row's mid-height (y 158.9, 406.6, 654.3, 902.0 um)
+     - 247.68 um apart
 
-The tile is 105 x 1.728 um wide and 101 x 2.16 um tall. The 1.728 um step is a multiple of the site
+The tile is 100 x 1.728 um wide and 110 x 2.16 um tall. The 1.728 um step is a multiple of the site
 (0.054 um) and of every vertical routing pitch up to M7 (0.036, 0.048, 0.064 um), so the flipped copy stays on
 track, and 2.16 um is a whole number of rows and of M4 tracks. Right tiles are placed R0 and left tiles MY, so
 both present their pins to the spine.
@@ -790,9 +875,9 @@ the refill distribution and counters, and the register block at the left end nex
 **Pin edges.** Ingest, egress, refill, ``clk`` and ``rst_n`` sit on the bottom edge within about 120 um of the
 centre line, on M5 and M7, where the DMA engine adjoins. ``hclk``, ``hresetn``, the AHB-Lite slave and the
 scan ports sit on the left edge beside the base strip, on M4 and M6. The tile's 1,171 pins all sit on its
-spine-facing edge on M4 (26% of the M4 tracks of its 218.16 um edge), in the order of the data flow from
-bottom to top: return beats, ``clk`` and ``rst_n`` at mid-height, broadcast beats, then refill and status
-beside the free list.
+spine-facing edge on M4 (24% of the M4 tracks of its 237.6 um edge), in the order of the data flow from
+bottom to top: return beats (y 36 to 118 um), ``clk`` and ``rst_n`` at mid-height, broadcast beats (y 121 to
+199 um), then refill and status beside the free list.
 
 **Layers.** Tiles route to M5 and the top to M7. M8 and M9 carry power only. The broadcast trunk runs on M5
 and the return trunk on M7, both vertical in the spine, and their taps step down to M4 to meet the tile pins.
@@ -801,11 +886,8 @@ and the return trunk on M7, both vertical in the spine, and their taps step down
 Tile
 ----
 
-The tile's core is 177.984 x 213.84 um. It keeps 1.728 um at the sides and 2.16 um at the top and bottom,
-which puts the macros' placement grid on both the rows and the M4 tracks. The outline was first sized for 52%
-at 169.344 um wide. The drain's age search and the third skid entry took the placed tile to 57.6% there, and
-its global route to 152 tracks of overflow where the logic column crosses the strip, so seven steps of 1.728 um
-were added to the logic column: utilisation is 53.8% after placement (run T-F2).
+The tile's core is 169.344 x 233.28 um. It keeps 1.728 um at the sides and 2.16 um at the top and bottom,
+which puts the macros' placement grid on both the rows and the M4 tracks.
 
 A bank's 267 pins are all on its west edge on M4, and no horizontal layer below M5 crosses a bank. The page
 pool therefore stands on the side away from the spine as two rows of four banks, and every wire between the
@@ -818,27 +900,28 @@ logic column and the far pin channels runs in the strip between the rows.
    * - object
      - place
    * - logic column
-     - from the spine-facing edge to the first channel, about 65 um: intake, pipes, drain table, output skid
+     - from the spine-facing edge to the first channel, about 55.6 um: intake, pipes, drain table, output skid
    * - bank columns
-     - x = 75.168, 92.016, 132.624, 149.472 um. Column ``k`` holds bank ``k`` in the bottom row and bank
+     - x = 66.528, 83.376, 123.984, 140.832 um. Column ``k`` holds bank ``k`` in the bottom row and bank
        ``k+4`` in the top row.
    * - bottom row
      - y 3.24 to 87.24 um, flipped (MX, or R180 for the banks that face east), four rows above the core
        edge so that the flipped banks' pins fall on the M4 tracks
    * - strip
-     - y 87.24 to 129.6 um, 42.36 um high
+     - y 87.24 to 149.04 um, 61.8 um high
    * - top row
-     - y 129.6 to 213.6 um, R0 or MY
+     - y 149.04 to 233.04 um, R0 or MY
    * - first channel
-     - about 7 um, cut from the logic column in front of column 0, for banks 0 and 4
+     - 7 um, cut from the logic column in front of column 0, for banks 0 and 4
    * - middle channel
      - 23.9 um between columns 1 and 2, which face it, for banks 1, 2, 5 and 6
    * - edge channel
      - 13.5 um between column 3 and the far edge, for banks 3 and 7
    * - tail tables
-     - stacked in the logic column at the strip's height, facing east, 36 um clear of column 0
+     - stacked in the logic column at the top of the strip's height (y 108.0 to 146.4 um), facing east, 36 um
+       clear of column 0
    * - free list
-     - top of the logic column, its pins towards the refill pins
+     - top of the logic column against the first channel (x 44.496 um), its pins towards the refill pins
 
 Columns 0 and 1 stand back to back, and so do columns 2 and 3. The bottom row is flipped about its horizontal
 axis, which brings the read outputs of both rows (the lower 37 um of a bank as drawn) next to the strip. Each
@@ -862,7 +945,7 @@ stand anywhere:
   first channel, beside the logic column)
 - the write data of both pipes (2 x 128), with their rows, banks, requests and commits, about 280 wires
 
-That is about 660 wires. The strip's 42.36 um holds about 1,170 M2 and 880 M4 tracks, about 1,450 after the
+That is about 660 wires. The strip's 61.8 um holds about 1,600 M2 and 1,290 M4 tracks, about 2,170 after the
 router's 25% derating. The middle channel carries the read and write wires of two pairs, some 800 along it
 beside the strip, and its 22 um gives the router about 790 tracks there (16 um would give about 580).
 
@@ -870,7 +953,8 @@ beside the strip, and its 22 um gives the router about 790 tracks there (16 um w
 drain's lane rotation in the logic column taking all eight banks' outputs (1,024 wires), and the tail tables at
 the strip's mouth. Its first global route (T-G1 in the run table) overflowed by 63,085, with 1,623 nets to
 cross the strip's mouth against 469 tracks. The pair selects, the flipped bottom row, the taller outline, the
-tables in the logic column and the fences brought the overflow down to 11.
+tables in the logic column and the fences brought the overflow down to 11. The outline of RTL freeze then took
+the tile from 181.44 x 218.16 um to 172.8 x 237.6 um: the strip gained 19.4 um and the logic column lost 8.6 um.
 
 .. list-table:: Tile global route
    :header-rows: 1
@@ -896,12 +980,105 @@ tables in the logic column and the fences brought the overflow down to 11.
      - 42.36
      - 80
      - +28.8
+   * - outline of RTL freeze, after the clock tree (T-O7, ``make tile-grt``)
+     - 172.8 x 237.6
+     - 61.8
+     - 73
+     - -25.6
 
-Slack is at the slow corner after placement, with TNS 0 in every run, and rests on typical-only SRAM views, so
-it is an estimate. The last row's overflow is that of the flow's global route after scan stitching, the clock
-tree and hold repair, against the derated capacity. The detailed router clears it (0 violations in T-F2), and
-the route target accepts up to 150 until the outline is set at RTL freeze. The channel ends are blocked during
-global placement, so that drain logic does not spill into the foot of the middle channel.
+Slack is at the slow corner, after placement in the first three rows and after the flow's global route in the
+last, and rests on typical-only SRAM views, so it is an estimate. The overflow after the clock tree is that of
+the flow's global route after scan stitching, the clock tree, hold repair and the repair on global routes,
+against the derated capacity. The channel ends are blocked during global placement, so that drain logic does
+not spill into the foot of the middle channel.
+
+**Global route on the outline of RTL freeze.** The route target no longer accepts any overflow before detailed
+routing, and the outline does not yet meet that. Each run below changed the floorplan at the RTL of commit
+d9fce72 and was taken through placement, the placed global route trial (``make tile-groute``) and the flow's
+global route after the clock tree (``make tile-grt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 12 12 12 12
+
+   * - run
+     - change
+     - WNS after placement (ps)
+     - trial overflow
+     - overflow after the clock tree
+     - WNS at global route (ps)
+   * - T-O1
+     - outline 172.8 x 237.6 um, floorplan as before
+     - +27.4
+     - 16
+     - 96
+     - -36.0
+   * - T-O2
+     - tail tables at the top of the strip's height
+     - +5.6
+     - 31
+     - 122
+     - -17.8
+   * - T-O3
+     - free list against the first channel, first channel 9 um
+     - -7.2
+     - 21
+     - 132
+     - -38.4
+   * - T-O4
+     - as T-O3 with a 7 um first channel, bins of 55%
+     - +5.2
+     - 18
+     - 195
+     - -37.3
+   * - T-O5
+     - output skid fenced in the strip over columns 0 and 1
+     - -18.6
+     - 265
+     - not run
+     - not run
+   * - T-O6
+     - free list against the 7 um first channel
+     - +18.7
+     - 17
+     - 104
+     - -56.5
+   * - T-O7
+     - T-O6 with the tail tables at the top of the strip's height (kept)
+     - +1.6
+     - 25
+     - 73
+     - -25.6
+   * - T-O8
+     - T-O7 with the first channel's write buffers in the strip, 16 um wide
+     - +2.3
+     - 40
+     - 113
+     - -54.1
+   * - T-O9
+     - T-O7 with a 9 um first channel and a 21.5 um middle channel
+     - +21.3
+     - 25
+     - 94
+     - -52.5
+   * - T-O10
+     - T-O7 with cells held to 40% in global placement where the logic column meets bank 0 at the strip
+     - +15.1
+     - 22
+     - 56
+     - -75.1
+
+The free list in the middle of the logic column split the intake, and the broadcast wires to its far half
+overflowed under it by about 20, which its place against the first channel removes. The tail tables at the
+strip's middle left the wires from the pins below mid-height to squeeze under the lower table and between the
+two; at the top of the strip's height the overflow there falls to about 10. What remains (T-O7) lies at the
+strip's lower edge between the logic column and bank 0: bank 0's read data climbing to its pair select, both
+pipes' write data going down to bank 0's buffer, and the read data of the far pairs turning down to the skid
+all cross that edge within about 25 um. Widening the first channel (from the logic column or from the middle
+channel), moving its buffers into the strip, fencing the skid in the strip and lowering the bin density each made
+it worse. A density cap on that corner alone (T-O10) took the overflow to 56 but setup to -75.1 ps (TNS
+-2,823 ps, on ``scan_out[7]`` and the drain's pick), so the layout stays at T-O7. There setup after the global
+route misses by 25.6 ps (TNS -54.2 ps), on the skid's outputs to ``rt_data`` and on a pipe's write into bank 3.
 
 
 Clock tree

@@ -31,16 +31,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # height a whole number of 2.16 um (rows and M4 tracks). The core keeps 1.728 um at the sides and 2.16 um at the
 # top and bottom, which puts the macros' placement grid on both the rows and the M4 tracks.
 # No horizontal layer below M5 crosses a bank, so every wire between the logic column and the far pin channels runs
-# in the strip between the bank rows. The height is the most that a tile row of the top allows on this grid: the
-# two bank rows take 168 um of the 213.84 um core and leave the strip 42.36 um (about 1,450 tracks after the
-# router's derating), once the flipped bottom row is lifted 1.08 um onto the M4 tracks. The width was first set for 52% of the core in
-# synthesised cells with their scan flops, taps and macros (165.9 um of core, 98 steps of 1.728 um). The drain's
-# age search and output skid then took the placed tile to 57.6%, above the floorplan bound of 57%, and its global
-# route to 152 tracks of overflow where the logic column crosses the strip. The banks stand against the right edge,
-# so seven more steps widen the logic column alone: 20,448 um2 of cells and macros over 177.98 um of core is 53.7%.
-# The outline is set again at RTL freeze.
-TILE_WIDTH = 181.44
-TILE_HEIGHT = 218.16
+# in the strip between the bank rows. The outline is the one set at RTL freeze, and the tile's aspect sets the
+# die's: 110 rows give a die of about 1:2.5. The bank rows take 171.48 um of the 233.28 um core, with the flipped
+# bottom row lifted 1.08 um onto the M4 tracks and 2.4 um above the top row, which leaves
+# the strip 61.8 um (about 2,170 tracks after the router's derating, for some 660 wires at the first bank column).
+# The width holds the 20,526 um2 of cells, taps and macros placed at RTL freeze at 52% of the core: 98 steps of
+# 1.728 um.
+TILE_WIDTH = 172.8
+TILE_HEIGHT = 237.6
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA = 1.728 2.16 $(shell echo "$(TILE_WIDTH) - 1.728" | bc) $(shell echo "$(TILE_HEIGHT) - 2.16" | bc)
 export FOOTPRINT_TCL = $(TILE_SCRIPTS)/tile_pins.tcl

@@ -58,6 +58,7 @@ proc put {name x y orientation} {
 # 0.86 um, and the channels take 23.9 and 13.5 um.
 set pin_channel 23.5
 set edge_channel 13.5
+set port_width 7.0 ;# first channel, cut from the logic column
 lassign [size_of fakeram_256x128] bank_width bank_height
 set pair_step [snap_up $bank_width $x_grid]
 set x3 [snap_down [expr {$core_right - $edge_channel - $bank_width}] $x_grid]
@@ -84,22 +85,24 @@ foreach bank [macros_of fakeram_256x128 8] {
 # TAIL TABLES
 # Every wire between the logic column and the pool passes the mouth of the strip, and the pipes gather in front of
 # it, so the tables stay clear of both. They stand one above the other in the logic column at the strip's height,
-# facing east, with room before their pins for the pipes.
+# facing east, with room before their pins for the pipes. The pair stands at the top of that height: centred on the
+# strip, the wires from the pins below mid-height piled up under the lower table and in the gap between the two.
 set mouth_gap 36.0
 set tail_gap 4.32
 lassign [size_of fakeregfile_32x46] tail_width tail_height
 set strip_bottom [expr {[lindex $bottom_row 0] + $bank_height}]
 set strip_top [lindex $top_row 0]
-set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
 set tail_x [snap_down [expr {$x0 - $mouth_gap - $tail_width}] $x_grid]
 lassign [macros_of fakeregfile_32x46 2] tail0 tail1
-put $tail0 $tail_x [snap_down [expr {$strip_middle - $tail_gap / 2 - $tail_height}] $y_grid] MY
-put $tail1 $tail_x [snap_up [expr {$strip_middle + $tail_gap / 2}] $y_grid] MY
+set tail1_y [snap_down [expr {$strip_top - $::halo - $tail_height}] $y_grid]
+put $tail1 $tail_x $tail1_y MY
+put $tail0 $tail_x [snap_down [expr {$tail1_y - $tail_gap - $tail_height}] $y_grid] MY
 
 # FREE LIST
-# Top of the logic column, clear of the first bank's pin channel, its pins towards the refill pins.
+# Top of the logic column against the first bank's pin channel, its pins towards the refill pins. Standing in the
+# middle of the column, it split the intake in two, and the broadcast wires to its far half piled up under it.
 lassign [size_of fakeram7_256x32] free_width free_height
-set free_x [snap_down [expr {($core_left + $x0 - $free_width) / 2}] $x_grid]
+set free_x [snap_down [expr {$x0 - 2 * $::halo - $port_width - $free_width}] $x_grid]
 set free_y [snap_down [expr {$core_top - $free_height}] $y_grid]
 put [macros_of fakeram7_256x32 1] $free_x $free_y R0
 

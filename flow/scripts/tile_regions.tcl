@@ -131,7 +131,6 @@ proc area_of {cells} {
 # stand anywhere.
 # The first channel is cut from the logic column, which is the fullest part of the tile, so it is only as wide as
 # its buffers need at about half density.
-set port_width 7.0
 set port_reach 56.0
 set channels [list \
   [list [expr {$x0 - $::halo - $port_width}] [expr {$x0 - $::halo}] {0 4}] \

@@ -28,7 +28,7 @@ set base_top [expr {$base_top - $::env(MACRO_ROWS_HALO_Y)}]
 # names. Each row's stations sit in the spine at the row's mid-height, facing the tile pins. The base strip
 # holds the register block at its left end beside the AHB pins, and ingest, the hash stage (station 0), egress,
 # the event counters and the refill steering in its middle above the stream pins (see FOOT AND STREAMS). Station 0's delivery
-# register stands at row 0 with the return station, since the tile's broadcast pins lie 115 to 189 um up its
+# register stands at row 0 with the return station, since the tile's broadcast pins lie 121 to 199 um up its
 # edge. The refill steering is its port register, the free-slot counters and their compare, and the chain's
 # row-0 stage. The chain's stages of the upper rows, reset distribution and tile status keep a stage in every
 # row and are left to the placer.
