@@ -60,14 +60,16 @@ ci:
 # checks across the levels. Every step runs, so that all misses are seen, and the target fails at the end if any
 # failed. SIGNOFF_RECORD=--record writes the command's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
+# Cores for each sign-off run; the two runs follow each other.
+SIGNOFF_JOBS ?= 14
 SIGNOFF_CHECKS = flat-timing clock-insertion size-report top-scan-shift latency reset-x
 
 .PHONY: signoff
 signoff: tile-final tile-views top-final
 	@status=0; \
 	$(MAKE) --no-print-directory tile-scan-shift TILE_SCAN_NETLIST=$(TILE_ROUTE_RESULTS)/6_final.v || status=1; \
-	$(SIGNOFF) run signoff/sb_tile.toml $(SIGNOFF_RECORD) --out build/signoff_tile || status=1; \
-	$(SIGNOFF) run signoff/sicklebill.toml $(SIGNOFF_RECORD) --out build/signoff_top || status=1; \
+	$(SIGNOFF) run signoff/sb_tile.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out build/signoff_tile || status=1; \
+	$(SIGNOFF) run signoff/sicklebill.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out build/signoff_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
