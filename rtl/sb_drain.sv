@@ -57,6 +57,7 @@ module sb_drain
   logic [SLOTS-1:0]              urgent_hit;
   logic [SLOTS-1:0]              free_hit;
   logic [SLOTS-1:0]              load_hit;
+  logic [SLOTS-1:0]              unload_hit;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -124,7 +125,7 @@ module sb_drain
       landed_q <= '0;
     end else begin
       valid_q <= close_hit | (valid_q & ~free_hit);
-      started_q <= ~close_hit & (started_q | load_hit);
+      started_q <= ~close_hit & ~unload_hit & (started_q | load_hit);
       urgent_q <= (full_hit & hot_q) | (~close_hit & ~free_hit & (urgent_q | (urgent_hit & valid_q)));
       hot_q <= (free_hit & (fast_q | run_hit)) | (~free_hit & (hot_q | fast_hit | run_hit));
       fast_q <= ~close_hit & (fast_q | fast_hit);
@@ -139,7 +140,6 @@ module sb_drain
   logic [PIPES-1:0]               seen_write_q;
   logic [PIPES-1:0][INDEX_W-1:0]  seen_index_q;
   logic [PIPES-1:0][1:0]          seen_level_q;
-  logic [PIPES-1:0]               seen_full_soon_q;
   logic [SLOTS-1:0]               pressure_hit;
 
   always_ff @(posedge clk) begin
@@ -154,7 +154,6 @@ module sb_drain
     seen_index_q <= close_index;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       seen_level_q[pipe] <= written_fill[pipe][FILL_W-1 -: 2];
-      seen_full_soon_q[pipe] <= written_fill[pipe] >= 4'd11;
     end
   end
 
@@ -183,10 +182,12 @@ module sb_drain
   // RUN OF ONE PARTITION
   // A run is a series of writes of one partition in consecutive cycles. A long run (nine writes or more) that
   // closes a full page and goes on into the other half makes the partition hot at once, four tuples sooner than
-  // the pressure rule above. From the eleventh tuple of a long run's page until the partition is hot, the tile
-  // also raises its flag and starts no page of a lower class, so that the return stations and the output skid
-  // have made way by the time the page closes. This lets the first page of a hot partition pass a backlog, such
-  // as the one that a flush leaves. A long run that ends at its close makes nothing hot.
+  // the pressure rule above. From the fourth write of a run until the partition is hot, the tile also raises
+  // its flag and starts no page of a lower class, so that the return stations and the output skid have made
+  // way by the time the page closes. Under a standing backlog that takes the stations most of a page period,
+  // and the first page of a burst may close before its run is long. This lets the first page of a hot
+  // partition pass a backlog, such as the one that a flush leaves. A long run that ends at its close makes
+  // nothing hot.
   logic [PIPES-1:0]              seen_close_q;
   logic [PIPES-1:0][INDEX_W-1:0] run_index_q;
   logic [PIPES-1:0][2:0]         run_length_q;   // further writes of the partition, saturating at 7
@@ -243,7 +244,7 @@ module sb_drain
   always_comb begin
     run_flag = 1'b0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      run_flag = run_flag | (run_long[pipe] & ~hot_q[{1'(pipe), run_index_q[pipe]}] & (run_closed_q[pipe] | seen_full_soon_q[pipe]));
+      run_flag = run_flag | (run_going[pipe] & (|run_length_q[pipe][2:1]) & ~hot_q[{1'(pipe), run_index_q[pipe]}]);
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       run_hit[slot] = run_long[slot / 32] & run_closed_q[slot / 32] & (run_index_q[slot / 32] == 5'(slot)) & valid_q[slot];
@@ -357,14 +358,19 @@ module sb_drain
   // the slot after the last one served. A hot page is due within 16 tuples of its close, sooner than any
   // other. How soon a partition fills its other half depends on how far it has filled it, not on how long
   // its page has waited, so level 2 goes before age. The later classes serve only when the registered
-  // oldest age has just moved on. While a hot page is about
-  // to close or to land, no page of a lower class is started, so that the output skid has room for the whole
-  // hot page when it is ready. The pick is registered and loaded one cycle later, while the current page is
-  // still being read. The class is chosen before the slot being loaded now is taken out, so that the load
-  // adds no depth. If that slot was the only one of its class, no pick is made for a cycle, which costs
-  // nothing because a page takes four cycles to read.
+  // oldest age has just moved on. From the eighth tuple of a hot partition's page until that page is
+  // started, no page of a lower class is started, so that the output skid has room for the whole hot page
+  // when it is ready. Under a standing backlog the skid can take most of a page period to empty. The pick is
+  // registered and loaded one cycle later, while the current page is still being read. A page at risk also
+  // takes the place of a loaded page of a lower class that has not issued a beat yet, so that a page waiting
+  // for the skid does not hold the reader. The class is chosen before the slot being loaded now is taken
+  // out, so that the load adds no depth. If that slot was the only one of its class, no pick is made for a
+  // cycle, which costs nothing because a page takes four cycles to read.
   logic [SLOTS-1:0] pick_q;
   logic             pick_valid_q;
+  logic             pick_risk_q;    // the pick is a page at risk
+  logic             page_risk_q;    // the page being read is a page at risk
+  logic             swap;
   logic [SLOTS-1:0] after_last_q;
   logic [SLOTS-1:0] ready;
   logic [SLOTS-1:0] urgent_ready;
@@ -378,6 +384,7 @@ module sb_drain
   logic [SLOTS-1:0] grant;
   logic             load;
   logic             hot_filling;
+  logic             hot_closing;
   logic             hot_coming;
 
   function automatic logic [SLOTS-1:0] prefix_or(input logic [SLOTS-1:0] value);
@@ -396,7 +403,7 @@ module sb_drain
   assign load_hit = load ? pick_q : '0;
   assign ready = valid_q & ~started_q & (landed_q | epoch_reached);
   assign urgent_ready = ready & urgent_q;
-  assign hot_coming = hot_filling | run_flag | |(valid_q & at_risk & ~started_q & ~ready);
+  assign hot_coming = hot_filling | hot_closing | run_flag | |(valid_q & at_risk & ~started_q & ~ready);
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -430,9 +437,11 @@ module sb_drain
     if (!rst_n) begin
       pick_q <= '0;
       pick_valid_q <= 1'b0;
+      pick_risk_q <= 1'b0;
     end else begin
       pick_q <= grant;
       pick_valid_q <= |candidates;
+      pick_risk_q <= |high_ready;
     end
   end
 
@@ -459,7 +468,8 @@ module sb_drain
   end
 
   assign last_issue = beat_issue & (beat_q == 2'd3);
-  assign load = pick_valid_q & (~active_q | last_issue);
+  assign swap = active_q & (beat_q == 2'd0) & ~beat_issue & pick_valid_q & pick_risk_q & ~page_risk_q;
+  assign load = pick_valid_q & (~active_q | last_issue | swap);
 
   logic page_clk;
 
@@ -473,8 +483,10 @@ module sb_drain
   always_ff @(posedge page_clk) begin
     if (!rst_n) begin
       after_last_q <= '0;
+      page_risk_q <= 1'b0;
     end else begin
       after_last_q <= prefix_or(pick_q) << 1;
+      page_risk_q <= pick_risk_q;
     end
     page_slot_q <= picked_slot;
     {page_half_q, page_host_q, page_link_q, page_count_q, page_sequence_q} <= picked_field;
@@ -506,6 +518,7 @@ module sb_drain
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       free_hit[slot] = last_issue & (page_slot_q == 6'(slot));
+      unload_hit[slot] = swap & (page_slot_q == 6'(slot));
     end
   end
 
@@ -538,22 +551,38 @@ module sb_drain
   assign beat_user = {beat_word, page_count_q, beat_q, page_slot_q[4:0], page_slot_q[5], hot_page[page_slot_q]};
 
   // URGENT FLAG
-  // The tile's flag covers the urgent pages of hot partitions, not pressure level 3, because the stations
-  // serve flagged tiles first and a flag that most tiles raise under a backlog orders nothing. It also rises
-  // ahead of the slots: a hot partition raises it once its current page holds 11 tuples, so the stations have
-  // made way by the time the page closes.
-  logic hot_closing;
+  // The tile's flag covers hot partitions that are running, not pressure level 3, because the stations serve
+  // flagged tiles first and a flag that most tiles raise under a backlog orders nothing. A hot partition runs
+  // while the last two writes of its pipe are its own, with or without idle cycles between them, and it fills a
+  // page every 16 cycles, so the flag stays up from one page to the next. A waiting page of a hot partition
+  // that no longer runs does not raise it, nor does a lone write of one. The flag also rises at the edge at
+  // which a hot page closes, and for a run that is not yet hot (see above).
+  logic [PIPES-1:0] hot_run_q;    // the pipe's last two writes are of one hot partition
+  logic [PIPES-1:0] hot_running;
 
   always_comb begin
     hot_filling = 1'b0;
     hot_closing = 1'b0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      hot_filling = hot_filling | (seen_write_q[pipe] & hot_q[{1'(pipe), seen_index_q[pipe]}] & seen_full_soon_q[pipe]);
+      hot_filling = hot_filling | (seen_write_q[pipe] & hot_q[{1'(pipe), seen_index_q[pipe]}] & seen_level_q[pipe][1]);
       hot_closing = hot_closing | (close_want[pipe] & close_count[pipe][COUNT_W-1] & hot_q[{1'(pipe), close_index[pipe]}]);
+      if (seen_write_q[pipe]) begin
+        hot_running[pipe] = hot_q[{1'(pipe), seen_index_q[pipe]}] & (seen_index_q[pipe] == run_index_q[pipe]);
+      end else begin
+        hot_running[pipe] = hot_run_q[pipe];
+      end
     end
   end
 
-  assign urgent_held = |(valid_q & hot_page) | hot_filling | hot_closing | run_flag;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hot_run_q <= '0;
+    end else begin
+      hot_run_q <= hot_running;
+    end
+  end
+
+  assign urgent_held = |hot_running | hot_closing | run_flag;
 
 
 
