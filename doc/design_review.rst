@@ -8,7 +8,8 @@ review, of the plan after those fixes, gave the six cases numbered 2.1 to 2.6. T
 first global route of the tile then found four faults that neither review had shown, numbered 3.1 to 3.4.
 A third review, of the drain, free list, return stations and tile floorplan as built after those fixes, gave
 the cases numbered 4.1 to 4.5. The first full pass to GDS and sign-off, with its probes of the bench, then found
-the cases numbered 5.1 to 5.6. Every fix is in *Sicklebill-PRT specification* or *Sicklebill-PRT interface*.
+the cases numbered 5.1 to 5.6. Row 6.1 is the first RTL change after the freeze. Every fix is in
+*Sicklebill-PRT specification* or *Sicklebill-PRT interface*.
 
 The last column names the run that covers the fix:
 
@@ -268,8 +269,8 @@ overflows its derated capacity where the logic column crosses the strip, and the
        and with the windows of 448 and 449 the second stops for 42; the backlog that the earlier windows leave
        decides it.
      - high
-     - Open, the first RTL change after the freeze. The case is a probe, not a bench run.
-     - probe of the hot run (see *Tests*, Runs)
+     - Fixed after the freeze, see 6.1. Both cases are now bench runs.
+     - hot (window 6), hot_order
    * - 5.6
      - The reset synchroniser's test-mode bypass lets the raw ``rst_n`` reach clock gate enables and core
        reset registers in the netlist, which the crossing check fails, and its removal at the synchroniser
@@ -277,3 +278,18 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - medium
      - Open.
      - top sign-off, crossings and slack
+   * - 6.1
+     - The hot run's third long window (partition 448 after 449 and 1) and the hot_order run (448, then 449)
+       stopped ingest on the frozen RTL for 12 of 8,204 and 4 of 8,196 cycles (run B-H1). Under the backlog of
+       the earlier windows a hot page waited up to 18 cycles at station 3, and the next hot page was freed 21
+       and 23 cycles after its close, against 16. The hot partitions of earlier windows stayed hot, so their tiles
+       raised the flag while one of their pages waited and took urgent turns at the stations. The hot tile
+       started pages of its own up to the hot page's tenth tuple, or in the cycle after a stalled close, and
+       their beats held the output skid. The reader waited for skid space on such a page while the hot page
+       was ready. The first page of a window closed before its run was long.
+     - high
+     - The flag covers hot partitions that run (the pipe's last two writes are theirs), the close of a hot
+       page and a run from its fourth write, and no longer a waiting page of a hot partition. No page of a
+       lower class starts from the eighth tuple of a hot page, nor in the cycle of a hot close. A page at risk
+       takes the reader from a loaded page of a lower class that has not issued a beat.
+     - hot (windows 4 to 6), hot_order: 0 stall cycles at both levels

@@ -346,9 +346,13 @@ age, then level 1, then urgent slots, then the rest, each class in round robin s
 served. The classes after the oldest serve only while the oldest age, two cycles old, matches no ready slot.
 With keys drawn at random, how soon a partition fills its other half depends on how far it has filled it and
 not on how long its page has waited, so level 2 goes before age. Age orders the rest, as the return stations
-judge the tiles by it (see Return stations and egress). While a hot partition's page is about to close or to
-land, no page of a lower class is started. The pick is registered one cycle ahead of the page load, while
-the current page is still being read.
+judge the tiles by it (see Return stations and egress). From the eighth tuple of a hot partition's page until
+that page has been started, no page of a lower class is started, because under a standing backlog the output
+skid can take most of a page period to empty, and a page started later would still hold it when the hot page
+is ready. The pick is registered one cycle ahead of the page load, while the current page is still being
+read. A page at risk that is picked while the reader holds a page of a lower class that has not issued a beat
+yet takes the reader, and the other page waits in its slot again. A page that waits for skid space therefore
+never holds the reader ahead of a page at risk.
 
 Under a standing backlog at full rate it is the merge across tiles that decides how long a page waits, so
 the tile shows its oldest age to the stations.
@@ -360,15 +364,21 @@ sure to be free for it. A beat waits while one of its four banks has a full writ
 wins over a full buffer. The slot is freed at the edge at which the banks take its last beat's reads, so a write into that half
 reaches the banks one edge later at the earliest.
 
-**Urgent flag.** ``rt_user[0]`` is high while the tile holds an urgent page of a hot partition, in its drain
-table or its output skid. Pressure level 3 does not raise it, because under a backlog most tiles hold such a
-page and a flag that every tile raises orders nothing. The stations judge a tile by this flag, so they also
-take the pages queued ahead of the urgent one. It
-is raised from the pipe's write request as well as from the slots, so it rises at the edge at which the slot
-turns urgent, a cycle before the slot's own flag could raise it. A hot partition raises it once its current
-page holds 11 tuples, so that the stations have made way when that page closes. A long run of a partition that
-is not yet hot raises it in the same way, from the eleventh tuple of its page until the partition turns hot or
-the run stops, and meanwhile the drain starts no page of a lower class. The flag comes from a flop.
+**Urgent flag.** ``rt_user[0]`` is high while a hot partition of the tile runs, that is while the last two
+writes of its pipe are its own (idle cycles between them do not count), and while an urgent page of a hot
+partition is in the output skid. Pressure level 3 does not raise it, because under a backlog most tiles hold
+such a page and a flag that every tile raises orders nothing. The stations judge a tile by this flag, so they
+also take the pages queued ahead of the urgent one. A hot partition that runs fills a page every 16 cycles,
+so the flag stays up from one of its pages to the next. A waiting page of a hot partition that no longer runs
+does not raise it, nor does a lone write of one. Such a page can wait for hundreds of cycles under a backlog,
+and while it raised the flag the stations shared their urgent turns between its tile and the tile that needed
+them.
+
+The flag is also raised from the pipe's close request of a hot partition, so it rises at the edge at which
+the slot turns urgent. A run of a partition that is not yet hot raises it from the run's fourth write until
+the partition turns hot or the run stops, and meanwhile the drain starts no page of a lower class. The first
+page of a burst can close before its run is long, and under a standing backlog the stations need most of a
+page period to make way for it. The flag comes from a flop.
 
 **Age and next bits.** ``rt_user[49:46]`` shows the oldest age, held at 14 at most, and 15 while a page at
 risk waits and has not been started. ``rt_user[50]`` is high when
@@ -678,6 +688,21 @@ second is the sign-off bench (``make bench``) at commit 75de4e8.
 rate it cannot shrink without a stall. Before the run rule (see Urgent rule) the hot partition's first page
 became urgent only once four tuples had reached its other half, and ``in_tready`` dropped in 5 of 8,197
 cycles of that window. With the run rule the window has no stall.
+
+Each long window leaves a backlog for the next, and the hot run's third window (partition 448 after 449 and
+1) and the ``hot_order`` run (448, then 449) stopped ingest on the frozen RTL of commit d9fce72 for 12 of
+8,204 and 4 of 8,196 cycles (run B-H1). Under that backlog a hot page waited up to 18 cycles at station 3,
+and the next hot page was freed 21 and 23 cycles after its close. Four things had used up its 16 cycles:
+
+- the hot partitions of the earlier windows were still hot, so their tiles raised the flag while one of their
+  pages waited, and took urgent turns at the stations
+- the hot tile started a page of its own shortly before the hot page closed (before its eleventh tuple, or in
+  the cycle after a close that had stalled), and its beats then held the output skid
+- the reader took a plain page that waited for the skid while the hot page was ready
+- the first page of a window closed before its run was long and turned hot only four tuples later
+
+With the flag, the start rules and the reader's swap as given above, both runs hold ``in_tready`` high in
+every window.
 
 
 Memories
@@ -1389,4 +1414,6 @@ d9fce72, for a probe of the drain order that counted a run one write long). From
 reason from a report, a review or a failing test, given in its commit message. One such reason stands already:
 a probe of the hot run with a third long window, on partition 448 after partitions 449 and 1, stops ingest for
 12 of 8,204 cycles, and one with the windows of 448 and 449 stops it for 42 of 8,234 cycles in 449's (see
-*Tests*, Runs).
+*Tests*, Runs). The first RTL change after the freeze answers it. Both cases became bench runs (the third
+window of ``hot`` and the ``hot_order`` run), which failed on the frozen RTL (run B-H1), and the drain's rules
+for hot partitions changed for them (see Drain table, and Rates, Hot with a backlog).
