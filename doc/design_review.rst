@@ -8,8 +8,9 @@ review, of the plan after those fixes, gave the six cases numbered 2.1 to 2.6. T
 first global route of the tile then found four faults that neither review had shown, numbered 3.1 to 3.4.
 A third review, of the drain, free list, return stations and tile floorplan as built after those fixes, gave
 the cases numbered 4.1 to 4.5. The first full pass to GDS and sign-off, with its probes of the bench, then found
-the cases numbered 5.1 to 5.6. Row 6.1 is the first RTL change after the freeze. Every fix is in
-*Sicklebill-PRT specification* or *Sicklebill-PRT interface*.
+the cases numbered 5.1 to 5.6. A review of what that pass landed gave the six cases numbered 6.1 to 6.6, of which
+6.1 is the first RTL change after the freeze. Every fix is in *Sicklebill-PRT specification* or
+*Sicklebill-PRT interface*.
 
 The last column names the run that covers the fix:
 
@@ -276,8 +277,11 @@ overflows its derated capacity where the logic column crosses the strip, and the
        reset registers in the netlist, which the crossing check fails, and its removal at the synchroniser
        misses by 135 ps in shift mode (S-F4).
      - medium
-     - Open.
-     - top sign-off, crossings and slack
+     - Synthesis had built the bypass multiplexer with a consensus term through which ``rst_n`` reached the
+       core beside the stages in functional mode. The bypass is now an OR of the second stage with ``rst_n``
+       gated by ``test_mode``. In shift mode a released ``rst_n`` holds the output high whatever the stages
+       hold, so the shift constraints set no removal check at the stages' clear pins, with that reason.
+     - top sign-off, crossings and slack (S-F8)
    * - 6.1
      - The hot run's third long window (partition 448 after 449 and 1) and the hot_order run (448, then 449)
        stopped ingest on the frozen RTL for 12 of 8,204 and 4 of 8,196 cycles (run B-H1). Under the backlog of
@@ -293,3 +297,40 @@ overflows its derated capacity where the logic column crosses the strip, and the
        lower class starts from the eighth tuple of a hot page, nor in the cycle of a hot close. A page at risk
        takes the reader from a loaded page of a lower class that has not issued a beat.
      - hot (windows 4 to 6), hot_order: 0 stall cycles at both levels
+   * - 6.2
+     - The top RTL tied the tiles' 64 ``scan_in`` pins low and layout stitched them into the 16 chains, so the
+       tile pins differed between RTL and netlist and the top's equiv and rtl checks failed on them (S-F4).
+     - medium
+     - The RTL wires each top chain through its four tiles (``scan_in[j]`` to chain ``j mod 8`` of tiles 0, 1,
+       3 and 2, or 4, 5, 7 and 6) and drives ``scan_out[j]`` from the last. Layout inserts only the spine's
+       flops, between the last tile and the port, so ``[[inserted]]`` names ports alone.
+     - top sign-off, equiv and rtl; ``make top-scan-shift`` with its fault
+   * - 6.3
+     - Clock insertion 719 ps and skew 130 ps against 590 and 100 (S-F7). The balance padded every target to a
+       moving aim (73 ps of pads before tile 7's pin), the base feed turned inside a short segment and came
+       55 ps early, nine in ten tile flops hung behind RVT ``ICGx1`` gates, and the top's trunk had no SLVT.
+     - high
+     - The balance pads to a fixed aim, the base feed runs full steps, and the trunk, trees and clock gates of
+       both levels take SLVT cells. Budgets of 350 ps (top) and 230 ps (tile) replace the plan's 300 and 250.
+     - ``make clock-insertion`` (S-F8)
+   * - 6.4
+     - Global route ended over the derated capacity at both levels (the tile up to 150 tracks, the top one
+       track), and the route targets accepted it.
+     - medium
+     - The outline set at RTL freeze (tile 172.8 x 237.6 um, strip 61.8 um) and the tail tables and free list
+       moved clear of the strip's mouth. The top's global route ends at 0, with no allowance. The tile's still
+       ends over it in front of bank 0 (73 to 157 tracks), and its allowance stays as an open miss.
+     - ``make tile-grt``, ``make top-route`` (T-O1 to T-O10, T-F7, S-F8)
+   * - 6.5
+     - The size report gave the cells at each stage but not why they grow from synthesis to routing.
+     - low
+     - ``make size-report`` sorts the added cells by class and by the unit that they drive, and checks that
+       the classes add up to the routed count. Repair buffers are the largest class at both levels.
+     - ``make size-report`` and its bad case
+   * - 6.6
+     - CI took 39 minutes against its aim of 20, mostly because it routed the tile for the top's views and the
+       routed tile's equivalence.
+     - low
+     - CI runs the flow through the tile's placement, early sign-off with the top synthesised on the placed
+       tile's views, and the benches beside the flow. The routed tile's equivalence runs in ``make signoff``.
+     - ``.ci/run`` on a clean checkout
