@@ -757,9 +757,8 @@ which the top's floorplan rounds to its grids as 414.72 x 1030.86 um, 1:2.49.
    :width: 300
    :alt: placed tile
 
-The placed tile (T-F6, commit f134654), shown with the spine edge on the left: the logic column with the free
-list and the tail tables, and the pool's two rows of mirrored bank pairs on the right. The picture is of the
-outline before RTL freeze.
+The placed tile (T-F7), shown with the spine edge on the left: the logic column with the free list and the tail
+tables, and the pool's two rows of mirrored bank pairs on the right.
 
 **Outline.** The outline was set at RTL freeze (commit d9fce72, see Size) and is held by the locked limits: a
 tile of at most 41,300 um2, a die of at most 430,000 um2 with a height of 2.4 to 2.6 times its width, and plain
@@ -1345,25 +1344,26 @@ which among them tolerates bursts aimed at one tile best.
      - placement and routing (logic cells, without taps, tie and fill)
      - run
    * - tile (``sb_tile``)
-     - 39,152, of them 14,206 registers
-     - 47,752 placed, 55,202 routed (T-F4)
-     - ``make tile-synth``, ``make size-report``, commit d9fce72
+     - 39,012, of them 14,208 registers
+     - 48,017 placed, 58,727 routed (T-F7)
+     - ``make tile-synth``, ``make size-report``, commit e6474e3
    * - spine (``sicklebill`` without tiles)
-     - 40,208, of them 13,548 registers
-     - 75,924 routed (S-F5)
-     - ``make top-synth``, ``make size-report``, commit d9fce72
+     - 40,087, of them 13,547 registers
+     - 80,236 routed (S-F8)
+     - ``make top-synth``, ``make size-report``, commit e6474e3
    * - block (eight tiles and the spine)
-     - 353,424
-     - 517,540 routed, with 88 macros
+     - 352,183
+     - 550,052 routed, with 88 macros
      - sum of the levels
 
-The routed block holds 1,596,847 standard cells in all, of which 1,079,307 are taps, tie cells and fill.
+The routed block holds 1,692,314 standard cells in all, of which 1,142,262 are taps, tie cells and fill. At the
+RTL freeze (commit d9fce72) the tile synthesised to 39,152 cells and the spine to 40,208.
 
 **Growth from synthesis to routing.** ``make size-report`` sorts the logic cells of each routed level against its
 synthesised netlist. A cell of the netlist is kept, resized or swapped for its scan twin by name, and every other
 cell was added by layout and falls in a class by the name that its step gives it. Repair buffers are those of
 setup, slew and capacitance repair, and each class is also counted by the unit that its cells drive. On the
-layouts of T-F6 and S-F7 (commit f134654):
+layouts of T-F7 and S-F8:
 
 .. list-table::
    :header-rows: 1
@@ -1379,34 +1379,36 @@ layouts of T-F6 and S-F7 (commit f134654):
      - growth
      - resized
    * - tile
-     - 4,437
-     - 182
-     - 905
+     - 7,252
+     - 316
+     - 1,108
      - 1,168
      - 0
-     - 9,374
-     - 729
-     - 15,462
-     - 10,926
+     - 10,552
+     - 805
+     - 19,716
+     - 10,093
    * - spine
-     - 21,581
-     - 589
-     - 1,047
-     - 1,293
-     - 711
-     - 21,744
-     - 340
-     - 46,657
-     - 15,192
+     - 15,793
+     - 255
+     - 907
+     - 822
+     - 109
+     - 22,551
+     - 318
+     - 40,151
+     - 8,103
 
-Repair buffers are the largest class at both levels. In the tile, 4,460 of them drive the pool: the write data
+Repair buffers are the largest class at both levels. In the tile, 4,968 of them drive the pool: the write data
 and addresses of both pipes fan out to eight banks across the strip, and the pair selects' read data crosses it
-back. The next class is hold, 3,834 buffers on the pool's SRAM inputs, which need about 50 ps of hold at every
-corner. In the spine the repair buffers sit on the two trunks (8,854 on the return stations' inputs and 7,031
-on the broadcast stations'), since the router's repair, not the planned repeater stations, spaces the long
-wires up the spine. Spine hold is almost as large (21,581), and its cause is the clock: the base strip's flops
-are clocked 589 to 678 ps after the ``clk`` port (S-F7), so every ingest input (4,469 buffers) and every station input
-fed from a row below must be delayed by that much against a minimum input delay of 0 (see Clock tree).
+back. The next class is hold, 3,812 buffers on the pool's SRAM inputs, which need about 50 ps of hold at every
+corner, and 2,531 in the drain and the output skid, whose registers sit on the late branches of the tile's
+gated tree. In the spine the repair buffers sit on the two trunks (8,429 on the return stations' inputs and
+7,923 on the broadcast stations'), since the router's repair, not the planned repeater stations, spaces the long
+wires up the spine. Spine hold comes next (15,793), and its cause is the clock: the spine's flops are clocked
+562 to 629 ps after the ``clk`` port (S-F8), so every ingest input (6,529 buffers) and every station input fed
+from a row below must be delayed against a minimum input delay of 0 (see Clock tree). The first pass (T-F6 and
+S-F7) grew by 15,462 cells in the tile and 46,657 in the spine.
 
 **RTL freeze.** The RTL is frozen at commit d9fce72. The last changes before it were the run rule for hot
 partitions (commit 75de4e8, for the hot run's stall after a flush) and the restart of a run after a gap (commit
