@@ -1196,6 +1196,41 @@ the spine's clock gates are about 380 ps deep, and the tile's own tree spans 190
 spread in the tile alone). Neither the 300 ps at the top nor the 250 ps in the tile is met, and the 590 ps
 limit does not appear reachable with this floorplan and these trees (see the run record of S-F3 to S-F6).
 
+**As built in the third pass.** The fourth attempt took up the parts that the trunk designs had left alone
+(run record T-C1 and S-C1). The balance pads every target to one fixed aim, the latest target as the tree left
+it, instead of an aim that rose with each rounded pad. The base strip's feed runs full steps. The trunk, the
+feeds, the taps and roots, the spine's trees and the clock gates of both levels take SLVT cells, and the tile's
+125 clock gates the SLVT ``ICGx1``. Since the climb to the row taps alone takes about 300 ps, the budgets are now
+350 ps from the port to a tile pin and 230 ps in the tile, 580 ps in all. On the outline set at RTL freeze
+(S-F8 with T-F7, ``make clock-insertion``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - tile clock pins
+     - 361.5 to 394.6 ps
+     - 302.7 to 333.1 ps
+   * - ``clk`` insertion, latest and earliest sink
+     - 657.0 ps, 547.3 ps
+     - 524.8 ps, 420.4 ps
+   * - spine flops
+     - 562.3 to 628.9 ps
+     - 420.4 to 474.4 ps
+   * - ``clk`` skew, latest minus earliest
+     - 109.7 ps
+     - 104.5 ps
+   * - ``hclk`` skew
+     - 18.7 ps
+     - 2.3 ps
+
+The insertion still misses the 590 ps limit, by 67 ps, and the skew its 100 ps by 9.7 ps. The top takes up to
+45 ps over its 350 ps to the tile pins, and the tile's latest flops, the pool's entry registers beside the far
+banks behind their clock gates, come some 260 ps after the tile's pin against 230 ps. Four attempts have missed
+the limit, and it stays an open miss with this figure.
+
 
 Scan and clock gating
 =====================
