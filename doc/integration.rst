@@ -8,7 +8,7 @@ refill, ``clk`` and ``rst_n`` sit. The rules at the ports are in *Sicklebill-PRT
 and clock plan in *Sicklebill-PRT specification*. Here we give what the chip needs to place, clock, reset,
 power and test the block.
 
-The figures come from the latest layouts, S-F7 for the top and T-F6 for the tile (commit f134654), unless a
+The figures come from the latest layouts, S-F8 for the top and T-F7 for the tile (commit e6474e3), unless a
 figure names another run. Neither is signed off. Slack is at SS with 5% OCV and 30 ps setup uncertainty, and
 every figure that passes through the tiles' SRAMs rests on their typical-only views, so it is an estimate.
 
@@ -16,8 +16,8 @@ every figure that passes through the tiles' SRAMs rests on their typical-only vi
 Outline and pins
 ================
 
-The block is 432.0 x 953.37 um in S-F7. The outline derived at RTL freeze for the next pass is 438.912 x
-970.380 um (*Sicklebill-PRT specification*, Floorplan), and the LEF of the signed-off run is the one to place.
+The block is 414.72 x 1030.86 um, the outline set at RTL freeze (*Sicklebill-PRT specification*, Floorplan),
+and the LEF of the signed-off run is the one to place.
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +32,14 @@ The block is 432.0 x 953.37 um in S-F7. The outline derived at RTL freeze for th
      - ingest, egress, refill, ``clk``, ``rst_n``
      - 1,242
      - M5 and M7, alternating
-     - x 96.1 to 335.9, centred on the die
+     - x 87.5 to 327.3, centred on the die
    * - left
      - ``hclk``, ``hresetn``, AHB-Lite, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 122
      - M4 and M6, alternating
      - y 4.1 to 33.8
 
-The pin order is the LEF's. ``clk`` sits at x 223.3 um on M5 and ``rst_n`` beside it, between ingest on the left
+The pin order is the LEF's. ``clk`` sits at x 214.7 um on M5 and ``rst_n`` beside it, between ingest on the left
 and egress on the right.
 
 - We sign off the block placed R0. A mirrored placement has not been checked.
@@ -74,7 +74,7 @@ engine's. The DMA engine must therefore clock its registers on the port paths at
 arrival, counted from the shared root: the chip's delay from the root to the block's ``clk`` pin plus the figure
 below, within the block's skew. The figures below are from the flat analysis of the
 routed top with its eight routed tiles (``make clock-insertion`` and ``make flat-timing``). The limits are 590 ps
-of insertion and 100 ps of skew at SS, and S-F7 misses both. The last column takes the figures of the run that is
+of insertion and 100 ps of skew at SS, and S-F8 misses both. The last column takes the figures of the run that is
 handed off.
 
 .. list-table::
@@ -82,32 +82,32 @@ handed off.
    :widths: 40 20 20 20
 
    * - ``clk``, from its pin
+     - S-F8, SS
+     - S-F8, FF
      - S-F7, SS
-     - S-F7, FF
-     - final run, SS
    * - mean register arrival, which the DMA engine must match
+     - 590.3 ps
+     - 459.9 ps
      - 669.8 ps
-     - 470.3 ps
-     - not yet measured
    * - latest sink
+     - 657.0 ps
+     - 524.8 ps
      - 718.9 ps
-     - 505.6 ps
-     - not yet measured
    * - earliest sink
+     - 547.3 ps
+     - 420.4 ps
      - 588.6 ps
-     - 394.4 ps
-     - not yet measured
    * - skew, latest minus earliest
+     - 109.7 ps
+     - 104.5 ps
      - 130.2 ps
-     - 111.3 ps
-     - not yet measured
    * - tile clock pins
+     - 361.5 to 394.6 ps
+     - 302.7 to 333.1 ps
      - 436.8 to 470.1 ps
-     - 322.8 to 342.8 ps
-     - not yet measured
 
-``hclk`` is not balanced to ``clk``. Its registers see a mean arrival of 241.0 ps at SS and 133.1 ps at FF, with
-16.6 ps and 3.3 ps of skew (S-F7). The block's Liberty carries the insertion of both clocks as its clock tree
+``hclk`` is not balanced to ``clk``. Its registers see a mean arrival of 180.8 ps at SS and 108.4 ps at FF, with
+18.7 ps and 2.3 ps of skew (S-F8). The block's Liberty carries the insertion of both clocks as its clock tree
 paths, so chip timing that reads it sees the same latency.
 
 
@@ -153,9 +153,10 @@ Every budget is a time at the block's pin, counted from the mean register arriva
      - 
 
 The streams' budgets were planned against the spine's legs of *Sicklebill-PRT bus plan*, Hop budgets (ingest
-skid to hash, return station 0 to egress). S-F7 does not meet them yet: the flat analysis misses setup by 49.3 ps
-on 617 endpoints, the worst from the ``in_tkeep`` inputs. On the tiles' views the block misses by 38.7 ps on 569
-endpoints, the worst inside the block (from a tile into a clock gate of broadcast station 0).
+skid to hash, return station 0 to egress). S-F8 does not meet them yet: the flat analysis misses setup by 31.5 ps
+on 258 endpoints, all of them egress outputs, and on the tiles' views the block misses by 12.1 ps on 2
+endpoints inside the block (between broadcast stations 0 and 1). On the tiles' views hold misses by 9.7 ps at FF
+on 503 endpoints behind the ingest inputs, while the flat analysis meets it by 0.25 ps.
 
 
 Resets
@@ -203,11 +204,11 @@ Its supply pins are the straps of its grid:
      - size
    * - M9
      - vertical
-     - 39 ``VDD``, 40 ``VSS``
+     - 38 ``VDD``, 38 ``VSS``
      - 1.6 um wide, 10.8 um pitch for each net, across the whole height
    * - M8
      - horizontal
-     - 88 ``VDD``, 88 ``VSS``
+     - 95 ``VDD``, 96 ``VSS``
      - 1.6 um wide, 10.8 um pitch for each net, across the whole width
 
 The chip's grid must meet the M9 straps where the LEF gives them. Static IR drop is limited to 3% per rail from
@@ -244,20 +245,21 @@ Scan and test mode
      - 16
      - chain outputs
 
-Top chain ``j`` threads a share of the spine flops and chain ``j mod 8`` of tiles 0 to 3 (``j < 8``) or tiles 4
-to 7 (``j >= 8``). Every flop is in a chain except the two stages of the ``rst_n`` synchroniser.
+Top chain ``j`` runs from ``scan_in[j]`` through chain ``j mod 8`` of tiles 0, 1, 3 and 2 (``j < 8``) or 4, 5, 7
+and 6 (``j >= 8``), then through its share of the spine flops to ``scan_out[j]``. Every flop is in a chain except
+the two stages of the ``rst_n`` synchroniser.
 
-- The chains hold 7,912 to 7,987 flops, 812 to 883 of them in the spine (S-F7 with T-F6), so a load takes about
-  80 us at 100 MHz.
+- The chains hold 7,914 to 7,988 flops, four tile chains of 1,775 or 1,776 flops each and the rest in the spine
+  (S-F8 with T-F7), so a load takes about 80 us at 100 MHz.
 - Chains 2, 5, 7, 9, 11, 12, 14 and 15 return the complement of what was shifted in, because the ASAP7 scan flop
   has only an inverted output.
 - A chain that passes between ``clk`` and ``hclk`` registers does so through a lockup latch (32 in the spine, 125
   in each tile). Both clocks run at 100 MHz in shift, and the shift test of the routed top passes with ``hclk``
-  2.5 ns and 7.5 ns behind ``clk`` (``make top-scan-shift``, S-F7).
+  2.5 ns and 7.5 ns behind ``clk`` (``make top-scan-shift``, S-F8).
 
-Only the functional and shift modes are timed, so capture timing for ATPG is not part of this delivery. Shift
-mode misses hold in S-F7 on ``rst_n`` at the synchroniser's asynchronous clear, by 77.3 ps flat and 92.6 ps on
-the block's own views, both at SS.
+Only the functional and shift modes are timed, so capture timing for ATPG is not part of this delivery. In shift
+mode a released ``rst_n`` raises the synchroniser's output directly, so its stages' clear has no removal check
+there, and flat shift timing passes in S-F8.
 
 
 Spine trunks
@@ -311,10 +313,10 @@ summary of its reports into the run records.
    * - GDS
      - the tile, and the block with the tile's own layout merged in its eight places. The kit has no layout for
        the SRAM macros, so they stay empty cells. The merge reads the library cells of the kit's GDS and of the
-       tile's, so 169 of them hold each shape twice over the same geometry (S-F7).
+       tile's, so 269 of them hold each shape twice over the same geometry (S-F8).
    * - LEF
-     - the block, 1,366 pins (1,364 signal and two supply) and the obstructions above; the tile, 181.44 x
-       218.16 um with 1,171 signal pins on M4, its supply pins on M6, and M1 to M6 blocked
+     - the block, 1,366 pins (1,364 signal and two supply) and the obstructions above; the tile, 172.8 x
+       237.6 um with 1,171 signal pins on M4, its supply pins on M6, and M1 to M6 blocked
    * - Liberty
      - a timing model per corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C) of each level, each written in
        a session of its own from the routed database and that corner's parasitics. The block's has 686 inputs and
@@ -346,8 +348,8 @@ and ``rf_ready``. The models leave out the exceptions with ``-through`` or ``-to
 Not yet delivered
 =================
 
-- The block is not signed off. The last full sign-off runs (T-F3, S-F4) and their misses are in the run records.
-- Flat timing of S-F7 misses setup by 49.3 ps at SS (617 endpoints) and hold by 7.5 ps at FF (50 endpoints) in
-  functional mode, and hold by 77.3 ps (SS, 2 endpoints) and 50.4 ps (FF, 52 endpoints) in shift mode. Its clock
-  misses the insertion and skew limits, as given under Clocks.
+- The block is not signed off. The sign-off runs of T-F7 and S-F8 and their misses are in the run records and
+  the pending list.
+- Flat timing of S-F8 misses setup by 31.5 ps at SS on 258 egress outputs in functional mode, and meets hold in
+  both modes. Its clock misses the insertion and skew limits, as given under Clocks.
 - The merged GDS has not been through LVS, and the merged grid has not been through IR drop analysis.
