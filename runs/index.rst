@@ -272,6 +272,33 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - not run
      - not run
      - 432.0 x 953.4 um
+   * - T-O7
+     - sb_tile
+     - global route after the tree, outline set at RTL freeze, frozen RTL
+     - -25.6
+     - -54.2
+     - +15.3 (FF)
+     - 73 (derated)
+     - not run
+     - 172.8 x 237.6 um, 52.1%
+   * - T-F7
+     - sb_tile
+     - routed, repaired, GDS, sign-off (e6474e3)
+     - +7.0 (sign-off)
+     - 0
+     - +15.2 (sign-off)
+     - 157 (derated)
+     - 0
+     - 172.8 x 237.6 um, 52.1%
+   * - S-F8
+     - sicklebill
+     - routed, repaired, GDS, sign-off without DRC, DRC alone, flat timing (e6474e3, T-F7 views)
+     - -31.49 (flat), -32.8 (sign-off)
+     - -2,247 (flat)
+     - +0.25 (flat, FF), -34.2 (sign-off, FF)
+     - 0
+     - 0
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -286,3 +313,4 @@ Each run that decided something has a record of its own in this folder, titled b
 - S-F3 to S-F6, the top's clock trunk on the routed tile, with T-F4 and T-F5
 - T-F3 and S-F4, the full sign-off runs of both levels
 - T-C1 and S-C1, the tile's tree and the spine's trees
+- T-O1 to T-O10, T-F7 and S-F8, the outline at RTL freeze

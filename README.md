@@ -5,96 +5,97 @@ Sicklebill-PRT is a 512-way streaming hash partitioner with linked-page output, 
 ingest, hashes each key with CRC-32C to one of 512 partitions, and writes every partition out on a
 512-bit egress as a chain of 16-tuple pages, each page carrying the host page number of the next. The
 block is a spine and eight identical hardened tiles of 64 partitions each, with 88 SRAM macros. The
-specification is in [doc/specification.rst](doc/specification.rst) and the ports and registers in
-[doc/interface.rst](doc/interface.rst).
+specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst) and what chip integration needs in
+[doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/sicklebill_place.png" width="200" alt="placed top level">
 
-The placed top level (run S-F6, commit c7a858c): eight tiles (four R0 on the right, four MY on the left)
-beside the spine, with ingest, egress and refill pins on the bottom edge and the AHB-Lite pins on the left.
+The placed top level (run S-F8, commit e6474e3) on the outline set at RTL freeze, 414.72 x 1030.86 um: eight
+tiles (four R0 on the right, four MY on the left) beside the spine, with ingest, egress and refill pins on the
+bottom edge and the AHB-Lite pins on the left. `make pictures` draws it.
 
 ## Status
 
-Both levels are taken from RTL to GDS by `make`, and each has had a full sign-off run in both modes: the
-tile in run T-F3 and the top in run S-F4, both on the RTL of commit 75de4e8. Neither passes, so the design
-is **not signed off**; every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit
-d9fce72 and the outline for the next pass is derived (see below). The later layouts, the latest T-F6 and S-F7
-(commit f134654), are measured by the flow's reports and the project's own checks only.
+The design is **not signed off**. Both levels are laid out on the outline set at RTL freeze (tile T-F7, top S-F8,
+commit e6474e3) and taken through the sign-off command, whose misses stand in `signoff/pending` with their
+figures and causes. The tile's run passed 25 checks and failed on its mutants, its port skew and the record of
+its new figures. The top's run, made in two parts (every check but DRC, then DRC alone), passed equivalence,
+the rtl check, LVS of the GDS with the tiles' own layout merged, IR drop, crossings and the bench, and failed on
+setup and hold on the tiles' views, port skew, port buffers and the scan input budget. `make signoff` has not yet
+been run as one command from a clean checkout, so no release has been tagged.
+
+The RTL was frozen at commit d9fce72. Four changes followed, each for a failing test or check: the drain's
+rules for hot partitions (the `hot` and `hot_order` runs), the tiles' scan links in the top RTL (equivalence of
+the tile pins), the ingest's registered lane count (flat setup) and the reset synchroniser's bypass (the
+crossing check).
 
 | piece of work | state |
 |---|---|
-| specification, interface, integration notes, bus plan, review table | closed; the bus plan's tile port budgets are revised once from flat timing |
-| reference model, RTL of both levels, self-checking testbench | closed, with one open miss of the RTL found by a probe (see below) |
-| latency test and four-state reset test | closed, both pass |
-| constraints by level and mode, synthesis and placement of both levels at 888 ps | closed |
-| CI (`make ci`): bench, mutants and coverage of both levels, tile flow to its views, equivalence, early sign-off, project tests | closed |
-| tile: scan, clock tree, routing, repair on the routed database, GDS, views, scan shift test | closed (`make tile-final tile-views tile-scan-shift`) |
-| top: scan, clock trunk, routing, repair on the routed database, GDS, scan shift test of its 16 chains | closed (`make top-final top-scan-shift`) |
-| full sign-off of both levels in both modes | run (T-F3: 26 passed, 1 failed; S-F4: 21 passed, 8 failed); misses listed in `signoff/pending` and in [runs/signoff_f1_full_runs.rst](runs/signoff_f1_full_runs.rst) |
-| flat timing, clock insertion and skew, size and SLVT checks across both levels | closed as checks (`make flat-timing clock-insertion size-report`); flat timing and insertion fail |
-| RTL freeze, outline | declared at commit d9fce72; outline derived, not yet laid out |
-| static IR drop of the top with the tiles merged | open |
+| specification, interface, integration notes, bus plan, review table | closed; review rows 6.1 to 6.6 cover the review of the first pass |
+| reference model, RTL of both levels, self-checking testbench | closed; all eleven runs pass at both levels |
+| latency test, four-state reset test | closed, both pass |
+| CI (`make ci`): flow through the tile's placement, early sign-off, benches with mutants and coverage, equivalence of the placed tile, project tests | closed; the tile's mutants fail (see below) |
+| layout of both levels on the outline set at RTL freeze | done (T-F7, S-F8); the top's global route ends at 0, the tile's 157 tracks over with an allowance |
+| hand-off views (`make handoff`) | closed for both levels: GDS, LEF, Liberty of three corners, netlists, SPEF of each corner, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
+| sign-off of both levels | run on T-F7 and S-F8, not passed; see Open items |
+| flat timing, clock insertion and skew across both levels | run (`make flat-timing clock-insertion`), both fail |
+| release 1.0 | not tagged: it needs `make signoff` from a clean checkout, which has not been run |
 
-Open items, each with its figure:
+## Open items
 
-- The clock insertion misses its 590 ps limit at the slow corner: 719 ps to the latest sink and 130 ps of
-  skew across both levels (S-F7, `make clock-insertion`), from 1.435 ns and 328 ps before the trunk's rework
-  (S-F2). The climb to row 3 takes about 330 ps, the trees under the spine's clock gates about 380 ps, and the
-  tile's own tree 186 to 252 ps (T-F6); see the record of S-F3 to S-F6. Three trunk designs (S-F3 to S-F5)
-  have missed it.
-- Flat timing of the routed top with its routed tiles (S-F7): setup -49.3 ps on 617 endpoints, the worst from
-  the ingest's `in_tkeep` inputs; hold met at SS and -7.5 ps at FF on 50 endpoints in functional mode, and
-  -77.3 ps (SS, 2 endpoints) and -50.4 ps (FF, 52 endpoints) in shift mode.
-- The top's sign-off (S-F4) misses hold by 30.7 ps at SS on 5 scan-input endpoints and by 23.9 ps at FF on 274
-  endpoints behind the stream inputs, rst_n's removal at the synchroniser by 135 ps in shift mode, and its
-  crossing check, which traces the raw rst_n through the test-mode bypass of the reset synchroniser into logic.
-  Its equivalence and rtl checks differ only on the tiles' 64 scan_in pins, which layout stitches while the
-  RTL ties them low and which the command's `[[inserted]]` cannot name (a `tool:` row; `make top-scan-shift`
-  stands in), and leave 181 registers undecided. Its LVS failed because the GDS held the tiles as abstracts,
-  and its structure check on AHB-Lite ports that the interface leaves unread or constant; the merge now takes
-  the tile's GDS (S-F7) and the configuration lists those ports, which a partial run on S-F4 passes, but LVS
-  of the merged GDS is not yet run. The tile's sign-off (T-F3) failed only on one input (rt_ready) without a
-  port buffer, which T-F5 keeps.
-- A probe of the `hot` run with a third long window, on partition 448 after the windows of 449 and 1, stops
-  ingest for 12 of 8,204 cycles, and with the windows of 448 and 449 in that order it stops for 42 of 8,234 in
-  449's. The bench's two windows pass. The case is not in the bench, because a failing run stops the mutant and
-  coverage checks; it is the first RTL change that the freeze allows for (see *Tests*, Runs).
-- The tile's global route target accepts up to 150 tracks of overflow against the derated capacity; the
-  detailed router clears it (T-F6: 70 before detailed routing, 0 violations after). The top's route target
-  accepts one track (S-F7 ended its global route one track over, near the ingest; S-F4 to S-F6 ended at 0).
-- Keys sent in partition order (16 beats in a row to one tile) give 2.4153 tuples a cycle at `INTAKE_DEPTH` 8.
-  The requirement bounds only this burst tolerance by the intake depth; about 20 entries, outside the accepted
-  4 to 16, would give 4.0.
-- The block has 522,291 logic cells as routed (8 x 54,435 + 86,811, besides taps and fill; S-F7) and 353,424
-  after synthesis, against the requirements' about 194,000 as placed.
-- Static IR drop is measured in each level's sign-off with the other level as an abstract; the top with the
-  tiles' grids merged is not yet analysed.
+- Clock insertion 657.0 ps and skew 109.7 ps at SS across both levels, against 590 and 100 ps (S-F8, `make
+  clock-insertion`), from 718.9 and 130.2 ps (S-F7). Four attempts have missed it: three trunk designs and the
+  rework of the tile's and spine's trees (runs/clock_c1_tile_spine_trees.rst). The tile pins see 361.5 to 394.6
+  ps against a top budget of 350 ps, and the tile's far pool registers come some 260 ps after its pin against 230.
+- Flat timing of S-F8 with T-F7: setup -31.5 ps at SS on 258 egress outputs, whose registers are clocked 147 ps
+  after the analysis's reference register; hold is met in both modes (+0.25 ps at FF). S-F7 missed setup by
+  49.3 ps and hold by up to 77.3 ps.
+- The top's sign-off on the tiles' views misses setup by 32.8 ps (34 endpoints between broadcast stations 0 and
+  1) and hold by 34.2 ps at FF and 11.5 ps at TT behind the stream inputs (1,284 and 30 endpoints), while flat
+  timing of the same layout meets hold; the flow counts the port budgets from a reference register that reads
+  hold later than sign-off. Port skew at the egress registers is 51.6 ps against 44.4 ps. 125 `in_tdata`
+  inputs lost their port buffers in repair, which the top's flow does not yet hold as the tile's does. The
+  `scan_in` ports have a functional budget of 0 ps, which the SDC check takes for none.
+- The tile's sign-off (T-F7) misses its mutant bar (24 of 30, 80% against 85%) after the drain's change, and
+  port skew (46.6 ps against 44.4 ps). Its setup (+7.0 ps) and hold (+15.2 ps) pass.
+- The tile's global route after the clock tree ends 157 tracks over the derated capacity (T-F7), all at the
+  strip's lower edge in front of bank 0; ten floorplan trials brought the frozen RTL to 73 (T-O7). The route
+  target allows 200, and the detailed router leaves no violation. The top's global route ends at 0 and has no
+  allowance.
+- The top's DRC of the GDS with the tiles merged was started on S-F8 and had not finished when these figures
+  were taken; LVS of the same GDS passes.
+- Keys sent in partition order (16 beats in a row to one tile) give 2.4153 tuples a cycle at `INTAKE_DEPTH` 8;
+  the requirement bounds only this burst tolerance by the intake depth.
+- The block has 550,052 logic cells as routed (8 x 58,727 + 80,236, besides taps and fill) and 352,183 after
+  synthesis, against the requirements' about 194,000 as placed. Repair buffers are the largest class of the
+  growth at both levels (*Sicklebill-PRT specification*, Size).
 
 ## Targets against measured results
 
 Slack is at the slow corner with 5% OCV and 30 ps setup uncertainty and rests on typical-only SRAM views, so
-it is an estimate.
+it is an estimate. T-F7 and S-F8 are at commit e6474e3.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888 ps | tile +21.7 ps at sign-off (T-F3); top +14.4 ps at sign-off on the tile's views (S-F4); flat -49.3 ps (S-F7); tile alone +16.4 ps after the routed repair (T-F6) | T-F3, S-F4 (75de4e8), S-F7, T-F6 (f134654) |
-| hold at SS and FF | 8 ps uncertainty | tile +37.9 ps (SS), +6.8 ps (FF) at sign-off (T-F3); top -30.7 ps (SS), -23.9 ps (FF) at sign-off (S-F4); flat +40.0 ps (SS), -7.5 ps (FF) in functional mode (S-F7) | T-F3, S-F4, S-F7 |
-| clock insertion, skew | 590 ps, 100 ps | 719 ps and 130 ps across both levels at SS; tile alone 241 ps and 63 ps at sign-off (T-F3); hclk skew 16.6 ps | S-F7 (`make clock-insertion`), T-F3 |
-| SLVT share of cells | at most 28% | tile 18.7%, top 0%, block 15.6% of logic cells as routed | T-F6, S-F7 (`make size-report`) |
-| ingest to pool write, farthest tile | at most 11 cycles | 10 (fourth tuple of one beat), 7 (first) | `make latency`, d9fce72 |
-| first drain read to egress | at most 8 cycles | 8 (tile 7), 7 (tile 6) | `make latency`, d9fce72 |
-| sustained rate, random keys | at least 3.96 tuples a cycle | 4.0000 | bench `workload`, efc90fa |
-| sustained rate, even spread | at least 3.96 tuples a cycle | 4.0000 | bench `spread`, efc90fa |
-| a tile at two tuples a cycle | 2 | 2.0171 (partitions in turn), 1.865 (random beats, floor 1.80) | bench `tile`, efc90fa |
-| one partition every cycle | 1 tuple a cycle | 1.0000 alone and in both long mixed windows; a third window in a probe stalls (open) | bench `hot`, efc90fa |
-| coverage | 90% of lines and branches | top 99.65% lines, 98.96% branches; tile 100%, 100% | `make bench` in CI, ff157f8 |
-| mutants | 26 of 30, 14 of 20 in control | tile 27 of 30, 20 of 20; top 29 of 30, 20 of 20 | `make bench` in CI, ff157f8 |
-| static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile 1.19% (8.3 mV), top 0.71% (4.95 mV) with the tiles as abstracts, at sign-off | T-F3, S-F4 |
-| tile utilisation | 52% at the outline | 53.93% of the present core after placement at RTL freeze (T-F4), 53.84% (T-F6) | `make size-report` |
-| cells | about 194,000 as placed | 522,291 logic cells routed, 353,424 synthesised | S-F7, T-F6, d9fce72 |
+| core clock, setup at SS | 888 ps | tile +7.0 ps at sign-off; top -32.8 ps on the tiles' views at sign-off; flat -31.5 ps | T-F7, S-F8 |
+| hold at SS and FF | 8 ps uncertainty | tile +15.2 ps at sign-off; top -34.2 ps at FF on the tiles' views at sign-off; flat +33.8 ps (SS), +0.25 ps (FF) | T-F7, S-F8 |
+| clock insertion, skew | 590 ps, 100 ps | 657.0 ps and 109.7 ps across both levels at SS; hclk skew 18.7 ps | S-F8 (`make clock-insertion`) |
+| SLVT share of cells | at most 28% | tile 14.95%, top 11.91%, block 14.51% of logic cells as routed | T-F7, S-F8 (`make size-report`) |
+| ingest to pool write, farthest tile | at most 11 cycles | 10 (fourth tuple of one beat), 7 (first) | `make latency`, e6474e3 |
+| first drain read to egress | at most 8 cycles | 8 (tile 7) | `make latency`, e6474e3 |
+| sustained rate, random keys | at least 3.96 tuples a cycle | 4.0000 | bench `workload`, T-F7 sign-off |
+| sustained rate, even spread | at least 3.96 tuples a cycle | 4.0000 | bench `spread`, T-F7 sign-off |
+| a tile at two tuples a cycle | 2 | 2.0171 (partitions in turn), 1.865 (random beats, floor 1.80) | bench `tile`, T-F7 sign-off |
+| one partition every cycle | 1 tuple a cycle | 1.0000 alone and in every long mixed window, 0 stall cycles | bench `hot`, `hot_order`, T-F7 sign-off |
+| coverage | 90% of lines and branches | met at both levels in the sign-off runs | T-F7, S-F8 |
+| mutants | 85% of 30, 14 of 20 in control | tile 24 of 30 (fails); top in the S-F8 run | T-F7, S-F8 |
+| static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile and top pass at sign-off, the top with each tile's own power | T-F7, S-F8 |
+| tile utilisation | 52% at the outline | 52.06% after placement | T-F7 (`make size-report`) |
+| cells | about 194,000 as placed | 550,052 logic cells routed, 352,183 synthesised | T-F7, S-F8 |
 | SRAM macros | 88 | 88 (11 a tile) | `make size-report` |
-| outline | about 1:2.5 | present die 432.0 x 953.37 um; derived at RTL freeze: tile 184.896 x 222.480 um, die 438.912 x 970.380 um (0.4259 mm2, 1:2.21) | S-F6; specification, Floorplan |
-| channels between tiles | at most 12 um | 10.128 um (10.032 um at the derived outline) | S-F6 |
+| outline | about 1:2.5 | die 414.72 x 1030.86 um, 427,518 um2, 1:2.49; tile 172.8 x 237.6 um, 41,057 um2 | S-F8, T-F7 |
+| channels between tiles | at most 12 um | 10.08 um | S-F8 |
 
 The run table and the record of each run are in [runs/index.rst](runs/index.rst).
 
@@ -126,17 +127,26 @@ placed layouts.
 
     make ci
 
-It regenerates the cases and compares them with the committed ones, runs the bench, the mutants and the
-coverage of both levels under `signoff run --only lock,design,bench,mutants,coverage`, synthesises and places
-the tile, holds it to the floorplan and scan targets, proves its synthesised and placed netlists equal to the
-RTL (with a one-gate fault that must be found unequal), takes the tile through routing to its views (which the
-top's synthesis reads), runs `signoff run --early` on the placed tile and on the top's synthesised netlist,
-proves the routed tile equal to the RTL with sign-off's `equiv` and `rtl` checks, and runs the latency,
-four-state reset and scan shift tests with their faults. `.ci/run` installs what it needs and calls it.
+It regenerates the cases and compares them with the committed ones, and runs three groups side by side
+(`make -j3`): the bench, the mutants and the coverage of both levels under `signoff run --only
+lock,design,bench,mutants,coverage`; the tile's flow through placement, held to the floorplan and scan targets,
+with its synthesised and placed netlists proved equal to the RTL (and a one-gate fault that must be found
+unequal) and the shift test of its stitched chains; and `signoff run --early` on the placed tile and on the top's
+netlist, synthesised against the placed tile's views. Then the latency and four-state reset tests run with their
+faults. `.ci/run` installs what it needs and calls it. Until the bench catches the tile's mutants again, the
+tile's mutant check fails, and with it CI (see Open items).
 
-`.ci/run` passed on a clean checkout of commit 353aa76 with an empty home folder, in 39 minutes on 15 cores; the
-later commits change only this README.
+CI last passed on a clean checkout of commit 353aa76 (39 minutes, when it still routed the tile). The clean-checkout
+time of this CI is given in the closing section below once it has run.
 
-The whole flow of both levels to GDS, with both sign-off runs and the project's checks across the levels, is
-`make signoff TOP_OVERFLOW_LIMIT=1` (`SIGNOFF_RECORD=--record` records the figures in `runs/signoff.csv`). The full runs take
-over an hour for the tile and several hours for the top.
+`make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
+14 cores each) and then the project's checks across the levels: flat timing, clock insertion, size, the scan
+shift tests of the routed levels, latency and four-state reset. `SIGNOFF_RECORD=--record` records the
+figures in `runs/signoff.csv`. The tile's flow takes about 20 minutes and the top's about 8 on 8 threads; the
+tile's sign-off takes about 55 minutes and the top's, without DRC, about 50.
+
+`make handoff` gathers every view that chip integration takes in `build/handoff`: the GDS of both levels (the
+top's with the tiles' own layout merged), the LEF of both levels, their Liberty at the slow, typical and fast
+corners, the final netlists with their scan chains, the SPEF of each corner, the SDC of both modes, and the
+worst paths of each level, mode and corner with the flat timing and clock reports. `make handoff-excerpts`
+writes the short excerpts in `runs/handoff_reports.txt`.
