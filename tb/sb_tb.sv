@@ -1576,6 +1576,7 @@ module sb_tb;
                        64 * tile + 6, 64 * tile));
 
     run_order(parity);
+    young_order(parity);
   endtask
 
   // Tuples of one partition in each test tile in turn, in beats of that partition alone, so that its pipe
@@ -1655,6 +1656,178 @@ module sb_tb;
     // The tuples beyond the runs go out as flushed pages.
     marker_beat();
     wait_drained(1'b0);
+  endtask
+
+  // YOUNG BOUND AND AGE ORDER
+  // Each test tile gives eight local partitions to each of three roles, shifted by eight a tile, so that every
+  // slot takes every role in one of the eight tiles. Tile t uses local partitions (8t + offset) mod 64: late
+  // from offset 0, old from 24, early from 48, and blockers at 9, 11, 13 and 15. Every role partition holds 15
+  // tuples before the round, so that a single write closes its page.
+  //
+  // First the late partitions close their pages, then the early ones, and each writes four tuples into its
+  // other half, the early ones at most 32 cycles after the close (age 0 or 1, young) and the late ones 266 to
+  // 287 cycles after it (age 4 or 5). Only the early partitions are fast, so only their pages are at risk and
+  // must leave before every page of a late partition.
+  //
+  // Then the old partitions close plain pages, and some 290 cycles later the early and late partitions close
+  // their next pages. The early partitions are still hot, so their pages are urgent from the close and go
+  // first. The first of them closes alone and takes the reader from a blocker page that has not issued a beat,
+  // and the others must not take it back: it leaves first, and the rest follow in slot order after it. Where
+  // the blockers left the reader part-way through a page, the early pages follow that page in slot order
+  // instead. The old pages are then the oldest, and every one of them must leave before the late partitions'
+  // plain pages.
+  localparam int ROLE_PAGES = 8;
+  localparam int ROLE_LATE = 0;
+  localparam int ROLE_OLD = 24;
+  localparam int ROLE_EARLY = 48;
+  localparam int LATE_GAP_CYCLES = 215;
+  localparam int OLD_GAP_CYCLES = 120;
+
+  typedef int queue_t [$];
+
+  function automatic int shifted_partition(int tile, int offset);
+    return 64 * tile + (8 * tile + offset) % 64;
+  endfunction
+
+  function automatic int slot_of(int partition);
+    return 32 * (partition % 2) + (partition % 64) / 2;
+  endfunction
+
+  // Beats with lane j in test tile parity + 2j, each lane to the shifted partition of its tile.
+  task automatic shifted_beats(int parity, int offset, int count);
+    repeat (count) begin
+      logic [511:0] data;
+      for (int lane = 0; lane < 4; lane++)
+        data[128*lane +: 128] = make_tuple(key_for(shifted_partition(parity + 2 * lane, offset)));
+      push_beat(data, '1, 1'b0);
+    end
+  endtask
+
+  task automatic shifted_blockers(int parity);
+    egress_mode = EGRESS_HOLD;
+    for (int blocker = 9; blocker <= 15; blocker += 2)
+      shifted_beats(parity, blocker, PAGE_TUPLES);
+    wait_ingest_idle();
+    wait_cycles(100);
+  endtask
+
+  function automatic int role_first(int tile, int offset);
+    int first = -1;
+    for (int i = 0; i < ROLE_PAGES; i++) begin
+      int where = first_of(shifted_partition(tile, offset + i) % 64, tile);
+      if (where < 0)
+        return -1;
+      if (first < 0 || where < first)
+        first = where;
+    end
+    return first;
+  endfunction
+
+  function automatic int role_last(int tile, int offset);
+    int last = -1;
+    for (int i = 0; i < ROLE_PAGES; i++) begin
+      int where = first_of(shifted_partition(tile, offset + i) % 64, tile);
+      if (where < 0)
+        return page_order.size();
+      if (where > last)
+        last = where;
+    end
+    return last;
+  endfunction
+
+  function automatic int role_index(int tile, int offset, int partition);
+    for (int i = 0; i < ROLE_PAGES; i++)
+      if (partition == shifted_partition(tile, offset + i))
+        return i;
+    return -1;
+  endfunction
+
+  // Partitions of a role in slot order, from the first slot at or after the given one
+  function automatic queue_t round_robin(int tile, int offset, int first_slot);
+    queue_t order;
+    for (int step = 0; step < 64; step++)
+      for (int i = 0; i < ROLE_PAGES; i++)
+        if (slot_of(shifted_partition(tile, offset + i)) == (first_slot + step) % 64)
+          order.push_back(shifted_partition(tile, offset + i));
+    return order;
+  endfunction
+
+  function automatic string queue_text(queue_t partitions);
+    string text = "";
+    foreach (partitions[i])
+      text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", partitions[i])};
+    return text;
+  endfunction
+
+  task automatic young_order(int parity);
+    queue_t early_pages;
+    int previous_page;
+
+    for (int offset = 0; offset < 64; offset += 24)
+      for (int i = 0; i < ROLE_PAGES; i++)
+        shifted_beats(parity, offset + i, PAGE_TUPLES - 1);
+    wait_ingest_idle();
+
+    // Four tuples into the other halves, young and late
+    shifted_blockers(parity);
+    for (int i = 0; i < ROLE_PAGES; i++)
+      shifted_beats(parity, ROLE_LATE + i, 1);
+    push_marker(ENTRY_GAP, LATE_GAP_CYCLES);
+    for (int i = 0; i < ROLE_PAGES; i++)
+      shifted_beats(parity, ROLE_EARLY + i, 1);
+    for (int i = 0; i < ROLE_PAGES; i++)
+      shifted_beats(parity, ROLE_EARLY + i, 4);
+    for (int i = 0; i < ROLE_PAGES; i++)
+      shifted_beats(parity, ROLE_LATE + i, 4);
+    wait_ingest_idle();
+    wait_cycles(100);
+    if (page_beat != 0 || pending_pages == 0 || eg_tvalid !== 1'b1)
+      fail("young order: egress was not held with pages waiting");
+    release_egress();
+    for (int tile = parity; tile < TILES; tile += 2)
+      if (role_last(tile, ROLE_EARLY) > role_first(tile, ROLE_LATE))
+        fail($sformatf("tile %0d: a page whose partition wrote four tuples while it was young left after one whose partition wrote them 266 to 287 cycles after its close (local partitions %0d to %0d and %0d to %0d)",
+                       tile, shifted_partition(tile, ROLE_EARLY) % 64, shifted_partition(tile, ROLE_EARLY + ROLE_PAGES - 1) % 64,
+                       shifted_partition(tile, ROLE_LATE) % 64, shifted_partition(tile, ROLE_LATE + ROLE_PAGES - 1) % 64));
+
+    // Next pages of the hot and the plain partitions, behind older plain pages
+    shifted_blockers(parity);
+    for (int i = 0; i < ROLE_PAGES; i++)
+      shifted_beats(parity, ROLE_OLD + i, 1);
+    push_marker(ENTRY_GAP, OLD_GAP_CYCLES);
+    shifted_beats(parity, ROLE_EARLY, PAGE_TUPLES - 4);
+    push_marker(ENTRY_GAP, 60);
+    for (int i = 1; i < ROLE_PAGES; i++)
+      shifted_beats(parity, ROLE_EARLY + i, PAGE_TUPLES - 4);
+    for (int i = 0; i < ROLE_PAGES; i++)
+      shifted_beats(parity, ROLE_LATE + i, PAGE_TUPLES - 4);
+    wait_ingest_idle();
+    wait_cycles(150);
+    if (page_beat != 0 || pending_pages == 0 || eg_tvalid !== 1'b1)
+      fail("age order: egress was not held with pages waiting");
+    release_egress();
+    for (int tile = parity; tile < TILES; tile += 2) begin
+      // Early pages in the order they left, and the tile's page before them
+      early_pages.delete();
+      previous_page = -1;
+      foreach (page_order[i]) begin
+        if (role_index(tile, ROLE_EARLY, page_order[i]) >= 0)
+          early_pages.push_back(page_order[i]);
+        else if (early_pages.size() == 0 && page_order[i] / 64 == tile)
+          previous_page = page_order[i];
+      end
+      if (early_pages != round_robin(tile, ROLE_EARLY, slot_of(shifted_partition(tile, ROLE_EARLY)))
+          && (previous_page < 0 || early_pages != round_robin(tile, ROLE_EARLY, slot_of(previous_page) + 1)))
+        fail($sformatf("tile %0d: pages at risk left in the order %s, not in slot order from partition %0d, which closed first, nor from the page read before them",
+                       tile, queue_text(early_pages), shifted_partition(tile, ROLE_EARLY)));
+      if (role_last(tile, ROLE_EARLY) > role_first(tile, ROLE_OLD))
+        fail($sformatf("tile %0d: an older plain page left before the next full page of a hot partition (local partitions %0d to %0d)",
+                       tile, shifted_partition(tile, ROLE_EARLY) % 64, shifted_partition(tile, ROLE_EARLY + ROLE_PAGES - 1) % 64));
+      if (role_last(tile, ROLE_OLD) > role_first(tile, ROLE_LATE))
+        fail($sformatf("tile %0d: a plain page of local partitions %0d to %0d left after a page of local partitions %0d to %0d, which closed some 290 cycles later",
+                       tile, shifted_partition(tile, ROLE_OLD) % 64, shifted_partition(tile, ROLE_OLD + ROLE_PAGES - 1) % 64,
+                       shifted_partition(tile, ROLE_LATE) % 64, shifted_partition(tile, ROLE_LATE + ROLE_PAGES - 1) % 64));
+    end
   endtask
 
   // In each tile in turn, pipe 0 alternates between indices a and a + 1 and pipe 1 between a - 4 and a - 3.
