@@ -35,9 +35,9 @@ set_output_delay {*}$core -min 0 $core_outputs
 # The chains are idle in this mode, but layout times their shift paths against this file at the core period. Each
 # scan_in drives the first tile of its chain directly, up to row 2. The tile takes its clock some 300 ps ahead of
 # the spine registers' mean, and the buffered wire to row 2 takes over half the period at the slow corner, so
-# scan_in has no budget here and the whole period goes to the wire. scan_out leaves a flop of the base strip
-# beside the scan pins and keeps the streams' budget.
-set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
+# scan_in keeps only 100 ps for the tester's driver and the rest of the period goes to the wire. scan_out leaves a
+# flop of the base strip beside the scan pins and keeps the streams' budget.
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

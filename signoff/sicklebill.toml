@@ -70,7 +70,7 @@ reason = "lockup latches where each scan chain passes between the core (clk) and
 # same driver as every port, and in scan shift every port at least the streams' budget. In functional mode scan_en
 # holds every scan input unread, and the scan ports' budgets only keep the shift paths timed in layout: scan_out
 # leaves a base strip flop and has the streams' budget, and scan_in, which drives a tile pin up to row 2 and meets
-# the tile's early clock there, has none.
+# the tile's early clock there, keeps 100 ps for the driver.
 [[timing.port]]
 name = "hresetn"
 modes = ["func"]
@@ -81,7 +81,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
