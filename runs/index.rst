@@ -299,6 +299,15 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - 0
      - 414.7 x 1030.9 um
+   * - S-F9
+     - sicklebill
+     - routed, repaired, GDS, flat timing; scan_in budget 100 ps (5464971, T-F7 views)
+     - -15.55 (flat)
+     - -193 (flat)
+     - +3.87 (flat, FF)
+     - 0
+     - 0
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 

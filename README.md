@@ -22,8 +22,11 @@ commit e6474e3) and taken through the sign-off command, whose misses stand in `s
 figures and causes. The tile's run passed 25 checks and failed on its mutants, its port skew and the record of
 its new figures; a new round of the bench since then catches the mutants (27 of 30). The top's run, made in two parts (every check but DRC, then DRC alone), passed equivalence,
 the rtl check, LVS of the GDS with the tiles' own layout merged, IR drop, crossings and the bench, and failed on
-setup and hold on the tiles' views, port skew, port buffers and the scan input budget. `make signoff` has not yet
-been run as one command from a clean checkout, so no release has been tagged.
+setup and hold on the tiles' views, port skew, port buffers and the scan input budget. The last commit gives
+`scan_in` a budget of 100 ps, which the SDC check wants, and its top layout S-F9 (commit 5464971) was measured
+by the flow and the project's checks only: flat setup -15.5 ps, hold met, clock skew 99.2 ps (met) and insertion
+664.7 ps. `make signoff` has not yet been run as one command from a clean checkout, so no release has been
+tagged.
 
 The RTL was frozen at commit d9fce72. Four changes followed, each for a failing test or check: the drain's
 rules for hot partitions (the `hot` and `hot_order` runs), the tiles' scan links in the top RTL (equivalence of
@@ -44,19 +47,20 @@ crossing check).
 
 ## Open items
 
-- Clock insertion 657.0 ps and skew 109.7 ps at SS across both levels, against 590 and 100 ps (S-F8, `make
-  clock-insertion`), from 718.9 and 130.2 ps (S-F7). Four attempts have missed it: three trunk designs and the
+- Clock insertion 664.7 ps at SS across both levels against 590 ps, with skew 99.2 ps against 100 ps (S-F9, `make
+  clock-insertion`); S-F8 gave 657.0 and 109.7 ps, and S-F7 718.9 and 130.2 ps. Four attempts have missed it: three trunk designs and the
   rework of the tile's and spine's trees (runs/clock_c1_tile_spine_trees.rst). The tile pins see 361.5 to 394.6
   ps against a top budget of 350 ps, and the tile's far pool registers come some 260 ps after its pin against 230.
-- Flat timing of S-F8 with T-F7: setup -31.5 ps at SS on 258 egress outputs, whose registers are clocked 147 ps
-  after the analysis's reference register; hold is met in both modes (+0.25 ps at FF). S-F7 missed setup by
-  49.3 ps and hold by up to 77.3 ps.
-- The top's sign-off on the tiles' views misses setup by 32.8 ps (34 endpoints between broadcast stations 0 and
+- Flat timing of S-F9 with T-F7: setup -15.5 ps at SS on 29 endpoints (egress outputs and `in_tready`), whose
+  registers are clocked late against the analysis's reference register in a tile; hold is met in both modes
+  (+3.9 ps at FF). S-F8 missed setup by 31.5 ps on 258, S-F7 by 49.3 ps with hold missed by up to 77.3 ps.
+- The top's sign-off (S-F8) on the tiles' views misses setup by 32.8 ps (34 endpoints between broadcast stations 0 and
   1) and hold by 34.2 ps at FF and 11.5 ps at TT behind the stream inputs (1,284 and 30 endpoints), while flat
   timing of the same layout meets hold; the flow counts the port budgets from a reference register that reads
   hold later than sign-off. Port skew at the egress registers is 51.6 ps against 44.4 ps. 125 `in_tdata`
   inputs lost their port buffers in repair, which the top's flow does not yet hold as the tile's does. The
-  `scan_in` ports have a functional budget of 0 ps, which the SDC check takes for none.
+  `scan_in` ports had a functional budget of 0 ps, which the SDC check takes for none; the last commit gives
+  them 100 ps (S-F9, not yet through the sign-off command).
 - The tile's sign-off (T-F7) missed its mutant bar (24 of 30, 80% against 85%) after the drain's change; the
   bench's fifth drain-order round (commit 91eeb13) catches 27 of 30 at the tile and 28 of 30 at the top, where
   the survivor in the reset synchroniser's test bypass needs a run with `test_mode` high, which no run has. The
@@ -66,10 +70,10 @@ crossing check).
   target allows 200, and the detailed router leaves no violation. The top's global route ends at 0 and has no
   allowance.
 - The top's DRC of the GDS with the tiles merged was started on S-F8 and had not finished when these figures
-  were taken; LVS of the same GDS passes.
+  were taken; LVS of the same GDS passes. S-F9 has had neither.
 - Keys sent in partition order (16 beats in a row to one tile) give 2.4153 tuples a cycle at `INTAKE_DEPTH` 8;
   the requirement bounds only this burst tolerance by the intake depth.
-- The block has 550,052 logic cells as routed (8 x 58,727 + 80,236, besides taps and fill) and 352,183 after
+- The block has 548,218 logic cells as routed (8 x 58,727 + 78,402 in S-F9, besides taps and fill) and 352,183 after
   synthesis, against the requirements' about 194,000 as placed. Repair buffers are the largest class of the
   growth at both levels (*Sicklebill-PRT specification*, Size).
 
@@ -80,10 +84,10 @@ it is an estimate. T-F7 and S-F8 are at commit e6474e3.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888 ps | tile +7.0 ps at sign-off; top -32.8 ps on the tiles' views at sign-off; flat -31.5 ps | T-F7, S-F8 |
-| hold at SS and FF | 8 ps uncertainty | tile +15.2 ps at sign-off; top -34.2 ps at FF on the tiles' views at sign-off; flat +33.8 ps (SS), +0.25 ps (FF) | T-F7, S-F8 |
-| clock insertion, skew | 590 ps, 100 ps | 657.0 ps and 109.7 ps across both levels at SS; hclk skew 18.7 ps | S-F8 (`make clock-insertion`) |
-| SLVT share of cells | at most 28% | tile 14.95%, top 11.91%, block 14.51% of logic cells as routed | T-F7, S-F8 (`make size-report`) |
+| core clock, setup at SS | 888 ps | tile +7.0 ps at sign-off; top -32.8 ps on the tiles' views at sign-off (S-F8); flat -15.5 ps (S-F9) | T-F7, S-F8, S-F9 |
+| hold at SS and FF | 8 ps uncertainty | tile +15.2 ps at sign-off; top -34.2 ps at FF on the tiles' views at sign-off (S-F8); flat +36.7 ps (SS), +3.9 ps (FF) (S-F9) | T-F7, S-F8, S-F9 |
+| clock insertion, skew | 590 ps, 100 ps | 664.7 ps and 99.2 ps across both levels at SS; hclk skew 10.8 ps | S-F9 (`make clock-insertion`) |
+| SLVT share of cells | at most 28% | tile 14.95%, top 12.56%, block 14.61% of logic cells as routed | T-F7, S-F9 (`make size-report`) |
 | ingest to pool write, farthest tile | at most 11 cycles | 10 (fourth tuple of one beat), 7 (first) | `make latency`, e6474e3 |
 | first drain read to egress | at most 8 cycles | 8 (tile 7) | `make latency`, e6474e3 |
 | sustained rate, random keys | at least 3.96 tuples a cycle | 4.0000 | bench `workload`, T-F7 sign-off |
@@ -94,7 +98,7 @@ it is an estimate. T-F7 and S-F8 are at commit e6474e3.
 | mutants | 85% of 30, 14 of 20 in control | tile 27 of 30, 20 of 20; top 28 of 30, 20 of 20 (24 of 30 at the tile with the bench before its fifth drain-order round, T-F7) | bench runs on commit 91eeb13's content, T-F7 |
 | static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile and top pass at sign-off, the top with each tile's own power | T-F7, S-F8 |
 | tile utilisation | 52% at the outline | 52.06% after placement | T-F7 (`make size-report`) |
-| cells | about 194,000 as placed | 550,052 logic cells routed, 352,183 synthesised | T-F7, S-F8 |
+| cells | about 194,000 as placed | 548,218 logic cells routed (550,052 in S-F8), 352,183 synthesised | T-F7, S-F9 |
 | SRAM macros | 88 | 88 (11 a tile) | `make size-report` |
 | outline | about 1:2.5 | die 414.72 x 1030.86 um, 427,518 um2, 1:2.49; tile 172.8 x 237.6 um, 41,057 um2 | S-F8, T-F7 |
 | channels between tiles | at most 12 um | 10.08 um | S-F8 |
