@@ -333,4 +333,4 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - low
      - CI runs the flow through the tile's placement, early sign-off with the top synthesised on the placed
        tile's views, and the benches beside the flow. The routed tile's equivalence runs in ``make signoff``.
-     - ``.ci/run`` on a clean checkout
+     - ``.ci/run`` on a clean checkout of commit 5464971: 849 s

@@ -141,8 +141,9 @@ unequal) and the shift test of its stitched chains; and `signoff run --early` on
 netlist, synthesised against the placed tile's views. Then the latency and four-state reset tests run with their
 faults. `.ci/run` installs what it needs and calls it.
 
-CI last passed on a clean checkout of commit 353aa76 (39 minutes, when it still routed the tile). The clean-checkout
-time of this CI is given in the closing section below once it has run.
+`.ci/run` passed on a clean checkout of commit 5464971 with an empty home folder in 849 seconds (14 minutes) on
+15 cores, against 39 minutes when CI still routed the tile (commit 353aa76). The later commits change only
+documents and the pending list's rows of the project's own checks.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
 14 cores each) and then the project's checks across the levels: flat timing, clock insertion, size, the scan
