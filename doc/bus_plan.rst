@@ -64,9 +64,9 @@ Stations
 ========
 
 Each row has a broadcast station and a return station side by side in the spine at the row's mid-height,
-facing the tile pins. Broadcast station 0 is the hash stage. With the tile as built and the die of
-*Sicklebill-PRT specification*, Floorplan (40 um base strip, 218.16 um tiles, 10 um channels), the stations
-stand at these heights:
+facing the tile pins. Broadcast station 0 is the hash stage. On the outline set at RTL freeze (*Sicklebill-PRT
+specification*, Floorplan: 40 um base strip, 237.6 um tiles, 10.08 um channels), the stations stand at these
+heights:
 
 .. list-table::
    :header-rows: 1
@@ -77,23 +77,25 @@ stand at these heights:
      - legs
    * - base
      - about 20
-     - ingest skid and egress register, about 130 um below station 0
+     - ingest skid and egress register, about 140 um below station 0
    * - 0
-     - 149.1
+     - 158.9
      - hash stage (broadcast station 0), return station 0
    * - 1
-     - 377.2
-     - station 1 of both trunks, 228.16 um above station 0
+     - 406.6
+     - station 1 of both trunks, 247.68 um above station 0
    * - 2
-     - 605.4
-     - station 2 of both trunks, 228.16 um above station 1
+     - 654.3
+     - station 2 of both trunks, 247.68 um above station 1
    * - 3
-     - 833.6
-     - station 3 of both trunks, 228.16 um above station 2
+     - 902.0
+     - station 3 of both trunks, 247.68 um above station 2
 
-The budgets below were derived for a hop of 225 um, with room for a tile 215 um tall. The tile as built makes
-the hop 228.16 um, and its three segments grow from 75 to 76 um. From the segment delays below that adds about
-2 ps a hop on either layer, which every slack in the hop budgets covers, so we keep the budgets as derived.
+The budgets below were derived for a hop of 225 um, with room for a tile 215 um tall. The first layouts made the
+hop 228.16 um, which added about 2 ps a hop. The outline set at RTL freeze makes it 247.68 um, and the budgets
+have not been derived again for it. The layouts on that outline are judged by flat timing instead: S-F9 meets
+every path between stations and misses setup only on egress outputs and ``in_tready``
+(*Sicklebill-PRT specification*, Size, and the run record of T-F7 to S-F9).
 
 
 Layers and tracks
