@@ -93,8 +93,8 @@ heights:
 
 The budgets below were derived for a hop of 225 um, with room for a tile 215 um tall. The first layouts made the
 hop 228.16 um, which added about 2 ps a hop. The outline set at RTL freeze makes it 247.68 um, and the budgets
-have not been derived again for it. The layouts on that outline are judged by flat timing instead: S-F9 meets
-every path between stations and misses setup only on egress outputs and ``in_tready``
+have not been derived again for it. The layouts on that outline are judged by flat timing instead: in S-F9 the ten
+worst of its 29 setup misses are egress outputs and ``in_tready``
 (*Sicklebill-PRT specification*, Size, and the run record of T-F7 to S-F9).
 
 

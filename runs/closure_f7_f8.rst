@@ -124,6 +124,6 @@ S-F9
 The SDC check of S-F8 took the functional ``scan_in`` budget of 0 ps for none, so ``scan_in`` keeps 100 ps for
 the tester's driver (commit 5464971), and the top was laid out again from its floorplan on the same tile views.
 Its routed repair ends at +1.1 ps setup and +2.0 ps hold (S-F8: -12.1 and +4.5 ps). Flat timing misses setup by
-15.5 ps on 29 endpoints, the egress outputs and ``in_tready``, and meets hold (+3.9 ps at FF). The clock reaches
+15.5 ps on 29 endpoints, of which the ten that it lists are egress outputs and ``in_tready``, and meets hold (+3.9 ps at FF). The clock reaches
 its latest sink at 664.7 ps, with 99.2 ps of skew at SS, within the 100 ps limit for the first time; the tile
 pins see 379.6 to 402.3 ps. S-F9 has not been through the sign-off command.

@@ -51,8 +51,8 @@ crossing check).
   clock-insertion`); S-F8 gave 657.0 and 109.7 ps, and S-F7 718.9 and 130.2 ps. Four attempts have missed it: three trunk designs and the
   rework of the tile's and spine's trees (runs/clock_c1_tile_spine_trees.rst). The tile pins see 361.5 to 394.6
   ps against a top budget of 350 ps, and the tile's far pool registers come some 260 ps after its pin against 230.
-- Flat timing of S-F9 with T-F7: setup -15.5 ps at SS on 29 endpoints (egress outputs and `in_tready`), whose
-  registers are clocked late against the analysis's reference register in a tile; hold is met in both modes
+- Flat timing of S-F9 with T-F7: setup -15.5 ps at SS on 29 endpoints, the ten worst of them egress outputs
+  and `in_tready`, whose registers are clocked late against the analysis's reference register in a tile; hold is met in both modes
   (+3.9 ps at FF). S-F8 missed setup by 31.5 ps on 258, S-F7 by 49.3 ps with hold missed by up to 77.3 ps.
 - The top's sign-off (S-F8) on the tiles' views misses setup by 32.8 ps (34 endpoints between broadcast stations 0 and
   1) and hold by 34.2 ps at FF and 11.5 ps at TT behind the stream inputs (1,284 and 30 endpoints), while flat
