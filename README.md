@@ -69,8 +69,9 @@ crossing check).
   strip's lower edge in front of bank 0; ten floorplan trials brought the frozen RTL to 73 (T-O7). The route
   target allows 200, and the detailed router leaves no violation. The top's global route ends at 0 and has no
   allowance.
-- The top's DRC of the GDS with the tiles merged was started on S-F8 and had not finished when these figures
-  were taken; LVS of the same GDS passes. S-F9 has had neither.
+- The top's DRC of the GDS with the tiles merged was started on S-F8 (`signoff run --only drc -j 4`) and stopped
+  unfinished after 184 windows and 75 minutes, with no verdict; LVS of the same GDS passes. S-F9 has had
+  neither.
 - Keys sent in partition order (16 beats in a row to one tile) give 2.4153 tuples a cycle at `INTAKE_DEPTH` 8;
   the requirement bounds only this burst tolerance by the intake depth.
 - The block has 548,218 logic cells as routed (8 x 58,727 + 78,402 in S-F9, besides taps and fill) and 352,183 after
