@@ -6,7 +6,10 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_THREADS ?= 4
 TOP_REPAIR_SETUP_MARGIN = 5
 TOP_REPAIR_HOLD_MARGIN = 10
+TOP_ECO_SETUP_MARGIN = 5
+TOP_ECO_HOLD_MARGIN = 10
 TOP_CONFIG ?= $(abspath flow/sicklebill/config.mk)
+TOP_SDC = constraints/sicklebill.flow.sdc
 TOP_TILE_VIEWS ?= $(abspath build/sb_tile/views)
 # The spine's sources: the package and the top, with every other module found by its file name in rtl/. The
 # tiles are the library cell of the tile's Liberty view, as the layout sees them.
@@ -42,7 +45,7 @@ $(eval $(call top_stamp,floorplan,flow/top/layer_rc.tcl flow/top/pins.tcl flow/t
 $(eval $(call top_stamp,place,constraints/sicklebill.func.sdc constraints/sicklebill.flow.sdc flow/top/port_buffers.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl,$(call top_settings,CLOCK TREE)))
 $(eval $(call top_stamp,groute,flow/top/groute.tcl,))
 $(eval $(call top_stamp,cts,flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl /opt/signoff/sdc.tcl,$(call top_settings,ROUTING)))
-$(eval $(call top_stamp,route,flow/top/route_ndr.tcl tools/top_route.tcl tools/routed_repair.tcl,$(call top_settings,FINISHING) $(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN)))
+$(eval $(call top_stamp,route,flow/top/route_ndr.tcl tools/top_route.tcl tools/routed_repair.tcl flow/top/eco.tcl $(TOP_SDC) constraints/sicklebill.func.sdc signoff/sicklebill.toml,$(call top_settings,FINISHING) $(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)))
 $(eval $(call top_stamp,final,flow/sicklebill/config.mk,))
 $(eval $(call top_stamp,report,flow/top/report.tcl flow/top/image.tcl,))
 
@@ -95,7 +98,10 @@ $(TOP_RESULTS)/4_cts.def: $(TOP_RESULTS)/3_6_place_repair_timing.def $(TOP_STAMP
 # a report only when something overflows, so the old ones go first, and the newest one counts; an update that
 # clears the overflow writes none, which leaves the earlier report to count.
 # The routed database is then repaired on its extracted parasitics (routed_repair.tcl), which keeps the one before
-# as 5_route_unrepaired.odb.
+# as 5_route_unrepaired.odb. The constraints are read again there, on the routed wires. Last, the ECO (eco.tcl)
+# times the repaired database on sign-off's own extraction of it, repairs what misses there and routes the touched
+# nets again; the database before it stays as 5_route_pre_eco.odb. The sign-off command's exit status is not
+# used, since its parasitics item alone passes or fails on what the ECO is about to mend; the SPEF must exist.
 TOP_CONGESTION = $(addprefix $(TOP_REPORTS)/congestion,.rpt _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt)
 top-route: $(TOP_RESULTS)/5_route.def
 
@@ -110,9 +116,21 @@ $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/4_cts.def $(TOP_STAMPS)/route.md5
 	mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unrepaired.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/routed_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
 	  REPAIR_INPUT=5_route_unrepaired.odb REPAIR_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) \
-	  REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN)
+	  REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) REPAIR_SDC=$(abspath $(TOP_SDC))
 	@grep '^routed repair:' $(TOP_WORK)/logs/asap7/sicklebill/base/5_4_repair.log
 	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-route: the routed repair wrote no database"; exit 1; }
+	mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	$(call top_def,5_route_pre_eco)
+	rm -rf $(TOP_ECO_PARASITICS)
+	$(SIGNOFF) run signoff/sicklebill.toml --only parasitics -D top_layout=5_route_pre_eco -j $(TOP_THREADS) \
+	  --out $(TOP_ECO_PARASITICS) > $(TOP_WORK)/eco_parasitics.log 2>&1 || true
+	@test -s $(TOP_ECO_PARASITICS)/parasitics/SS.spef || { tail -20 $(TOP_WORK)/eco_parasitics.log; \
+	  echo "top-route: sign-off wrote no parasitics for the ECO"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_route_pre_eco.odb \
+	  ECO_OUTPUT=5_route.odb ECO_SPEF=$(TOP_ECO_PARASITICS)/parasitics/SS.spef ECO_SDC=$(abspath $(TOP_SDC)) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	@grep '^eco:' $(TOP_WORK)/logs/asap7/sicklebill/base/5_5_eco.log
+	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-route: the ECO wrote no database"; exit 1; }
 	$(call top_def,5_route)
 
 # FINISHING
@@ -129,6 +147,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_STAMPS)/final.md5
 # router's congestion report and its overflow summed by floorplan zone stay in build/sicklebill/groute. The
 # target fails on any overflow, as the route target does; TOP_OVERFLOW_LIMIT serves both.
 TOP_GROUTE = $(TOP_WORK)/groute
+TOP_ECO_PARASITICS = $(TOP_WORK)/eco_parasitics
 TOP_OVERFLOW_LIMIT ?= 0
 TOP_LAYERS = $(call top_orfs_value,MIN_ROUTING_LAYER)-$(call top_orfs_value,MAX_ROUTING_LAYER)
 
