@@ -6,10 +6,12 @@ top_build = "build/sicklebill"
 tile_build = "build/sb_tile"
 # views_placed for the early check in CI, which routes no tile
 tile_views = "views"
+# the routed database before its ECO, whose parasitics the ECO reads
+top_layout = "6_final"
 
 [files]
 synth = "$top_build/results/asap7/sicklebill/base/1_2_yosys.v"
-def = "$top_build/results/asap7/sicklebill/base/6_final.def"
+def = "$top_build/results/asap7/sicklebill/base/$top_layout.def"
 gds = "$top_build/results/asap7/sicklebill/base/6_final.gds"
 
 [[mode]]

@@ -105,9 +105,24 @@ foreach entry $::tile_macro_clocks {
   $first_out connect $inner_net
 
   # TRIALS
+  # A trial is judged by the macro pin's arrival, and refused where it slows the net's own loads by more than
+  # 2 ps. Judged by the macro pin alone, two bank buffers were hung on a net of the tree's upper levels, which
+  # lengthened it to the banks by some 90 um and put 219 port registers under it 30 to 50 ps after the rest (T-F7).
   set best ""
+  set fallback ""
   foreach candidate $candidates {
     set net [lindex $candidate 0]
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![string match clock_macro_buffer_* [[$iterm getInst] getName]]} {
+        set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        break
+      }
+    }
+    $first_in disconnect
+    $last_in disconnect
+    estimate_parasitics -placement
+    set unloaded [clock_arrival $load]
     foreach depth {1 2} {
       $first_in disconnect
       $last_in disconnect
@@ -119,12 +134,21 @@ foreach entry $::tile_macro_clocks {
       }
       estimate_parasitics -placement
       set arrival [clock_arrival [get_pins $name/$pin]]
+      set slowed [expr {[clock_arrival $load] - $unloaded}]
+      set trial [list $net $depth $arrival $slowed]
+      if {$fallback eq "" || $slowed < [lindex $fallback 3]} {
+        set fallback $trial
+      }
+      if {$slowed > 2.0} continue
       if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
-        set best [list $net $depth $arrival]
+        set best $trial
       }
     }
   }
-  lassign $best net depth arrival
+  if {$best eq ""} {
+    set best $fallback
+  }
+  lassign $best net depth arrival slowed
   $first_in disconnect
   $last_in disconnect
   if {$depth == 1} {
@@ -135,8 +159,8 @@ foreach entry $::tile_macro_clocks {
     $first_in connect $net
     $last_in connect $inner_net
   }
-  puts [format "Clock tree: %s/%s from %s through %d buffer(s), arrival %.1f ps" $name $pin [$net getName] $depth \
-    $arrival]
+  puts [format "Clock tree: %s/%s from %s through %d buffer(s), arrival %.1f ps, its loads %.1f ps later" $name $pin \
+    [$net getName] $depth $arrival $slowed]
   incr count
 }
 global_connect

@@ -92,8 +92,8 @@ proc mean_arrival {pins} {
 
 # A target counts from the output of its part's tap (or of hclk's feed), so that the estimate of the feeds, which
 # is far off on their long wires, does not enter the balance. The roots and gates of a part count from the far end
-# of its tap net, at the input of its gates root, for the same reason: the base strip's tap stands one step above
-# its roots, and the estimate of that net alone put the base's trees 50 ps after the rows'.
+# of its tap net, at the input of its gates root, for the same reason: when the base strip's tap stood one step
+# above its roots, the estimate of that net alone put the base's trees 50 ps after the rows'.
 set ::reference [dict create]
 
 proc latencies {targets} {

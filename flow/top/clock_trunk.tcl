@@ -94,18 +94,32 @@ set lane [expr {-2 * 3.0}]
 set part_nets [dict create]
 set tap_net [dict create]
 
-# The base strip's feed would turn inside its third segment, whose ends then stood 11 um apart: the router did not
-# lengthen that segment to the others, and the base tap came 55 ps before the rows' taps at the slow corner (S-F7),
-# which set the earliest spine registers. The base feed therefore turns at its fourth inverter, three steps up,
-# so that each of its segments is a full step, and its tap stands one step above the port and drives the base
-# roots down the tap net.
+# Every feed folds where its far end comes back down to its part, and its inverters stand a step apart along it;
+# the router makes a row's segments as long as each other. The base strip's fold fell inside its third segment,
+# whose ends then stood 11 um apart and were not lengthened (S-F7). Its tap was then put one step above the port,
+# driving the base roots down the tap net, and that net, a step of wire where a row's tap nets are short, put the
+# base tap 65 ps after row 0's at sign-off's fast corner and the base gates root another 46 ps later (S-F9). Wire
+# delay does not shrink at the fast corner as the cells' does, so the base strip's registers came early against
+# the reference register at the slow corner and late at the fast one, and the stream inputs had no window left
+# for both setup and hold. The base feed's fourth inverter now stands at the fold, three even segments climb to
+# it and two come down to the base roots, so every segment is straight, the feed has the rows' length and its tap
+# stands beside its roots.
 dict for {part target} $targets {
-  set turn [expr {$part eq "base" ? $start + 3 * $step : ($start + $reach + $target) / 2}]
+  set turn [expr {($start + $reach + $target) / 2}]
+  set alongs {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lappend alongs [expr {($stage - 1) * $step}]
+  }
+  if {$part eq "base"} {
+    set fold [expr {$turn - $start}]
+    set rest [expr {($reach - $fold) / 2}]
+    set alongs [list 0 [expr {$fold / 3}] [expr {2 * $fold / 3}] $fold [expr {$fold + $rest}] $reach]
+  }
   set x [expr {$centre + $lane}]
   set lane [expr {$lane + 3.0}]
   set net $root_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set along [expr {($stage - 1) * $step}]
+    set along [lindex $alongs [expr {$stage - 1}]]
     set y [expr {$along <= $turn - $start ? $start + $along : 2 * $turn - $start - $along}]
     set name [expr {$stage == $stages ? "clk_tap_$part" : "clk_feed_${part}_$stage"}]
     set next [odb::dbNet_create $block $name]

@@ -1,6 +1,5 @@
-# The port buffers were kept from the buffer removal only. Repair may size them again.
-global port_buffers
-unset_dont_touch [lmap buffer $port_buffers { get_cells [$buffer getName] }]
+# The port buffers stay held from repair to the end, as in the tile. Released here, repair removed 125 of the
+# in_tdata buffers or turned them into hold delay cells, which left those inputs on logic with no buffer (S-F8).
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
