@@ -8,6 +8,8 @@ TOP_REPAIR_SETUP_MARGIN = 5
 TOP_REPAIR_HOLD_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_HOLD_MARGIN = 10
+# The parasitics item also times each mode and corner, one session each, so it takes six at once.
+TOP_ECO_JOBS = 6
 TOP_CONFIG ?= $(abspath flow/sicklebill/config.mk)
 TOP_SDC = constraints/sicklebill.flow.sdc
 TOP_TILE_VIEWS ?= $(abspath build/sb_tile/views)
@@ -122,7 +124,7 @@ $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/4_cts.def $(TOP_STAMPS)/route.md5
 	mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(call top_def,5_route_pre_eco)
 	rm -rf $(TOP_ECO_PARASITICS)
-	$(SIGNOFF) run signoff/sicklebill.toml --only parasitics -D top_layout=5_route_pre_eco -j $(TOP_THREADS) \
+	$(SIGNOFF) run signoff/sicklebill.toml --only parasitics -D top_layout=5_route_pre_eco -j $(TOP_ECO_JOBS) \
 	  --out $(TOP_ECO_PARASITICS) > $(TOP_WORK)/eco_parasitics.log 2>&1 || true
 	@test -s $(TOP_ECO_PARASITICS)/parasitics/SS.spef || { tail -20 $(TOP_WORK)/eco_parasitics.log; \
 	  echo "top-route: sign-off wrote no parasitics for the ECO"; exit 1; }
