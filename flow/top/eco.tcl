@@ -30,7 +30,9 @@ unset_dont_use [get_lib_cells */HB*]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# The stream inputs have a window of a few picoseconds between setup at the slow corner and hold at the fast one,
+# so hold buffers are kept from eating the setup margin: unbounded, they left setup at -2.7 ps there (S-F10).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -44,7 +46,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts [format "eco: after, setup %.1f ps, hold %.1f ps on the flow's extraction" [sta::worst_slack -max] \
-  [sta::worst_slack -min]]
+# The untouched nets keep sign-off's parasitics and the touched ones are estimated, so the figures below foretell
+# sign-off's next reading rather than repeat it.
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
