@@ -91,11 +91,8 @@ heights:
      - 902.0
      - station 3 of both trunks, 247.68 um above station 2
 
-The budgets below were derived for a hop of 225 um, with room for a tile 215 um tall. The first layouts made the
-hop 228.16 um, which added about 2 ps a hop. The outline set at RTL freeze makes it 247.68 um, and the budgets
-have not been derived again for it. The layouts on that outline are judged by flat timing instead: in S-F9 the ten
-worst of its 29 setup misses are egress outputs and ``in_tready``
-(*Sicklebill-PRT specification*, Size, and the run record of T-F7 to S-F9).
+The plan was first derived for a hop of 225 um, with room for a tile 215 um tall. The outline set at RTL freeze
+makes the hop 247.68 um and the base legs about 139 um, and the spacing and budgets below are derived for those.
 
 
 Layers and tracks
@@ -196,10 +193,11 @@ has passed 110 ps. We keep the transition at every repeater input near 65 ps at 
 close to the table's calibrated range and the hold fixing at FF small. That allows about 85 um on M5 and
 100 um on M7.
 
-We split each 225 um hop into three segments of 75 um on both layers. The station's upsized output flop drives
-the first segment, and two repeaters stand at one and two thirds of the hop, so the repeater rows of both
-trunks sit at the same heights in the spine. A hop then takes 3 x 82 = 247 ps on M5 and 3 x 76 = 228 ps on
-M7. The base legs of about 130 um get one repeater each.
+We split each 247.68 um hop into three segments of 82.6 um on both layers. The station's upsized output flop
+drives the first segment, and two repeaters stand at one and two thirds of the hop, so the repeater rows of both
+trunks sit at the same heights in the spine. Between the table's rows for 75 and 100 um, a segment takes 86 ps
+on M5 with about 62 ps of transition, and 79 ps on M7, so a hop takes 257 ps on M5 and 236 ps on M7. The base
+legs of about 139 um get one repeater each, two segments of 70 um at 80 ps on M5 and 74 ps on M7.
 
 
 Hop budgets
@@ -228,11 +226,11 @@ OCV on the data path.
      - 120
      - 300
    * - wire and repeaters
-     - 247
-     - 228
-     - 247
-     - 100
-     - 140
+     - 257
+     - 236
+     - 257
+     - 160
+     - 148
      - 95
    * - logic at the receiver
      - 40
@@ -242,10 +240,10 @@ OCV on the data path.
      - 40
      - 180
    * - OCV 5%
-     - 20
-     - 20
-     - 28
-     - 28
+     - 21
+     - 21
+     - 29
+     - 31
      - 15
      - 29
    * - setup
@@ -270,18 +268,18 @@ OCV on the data path.
      - 100
      - 40
    * - **total**
-     - **597**
-     - **598**
-     - **765**
-     - **748**
-     - **485**
+     - **608**
+     - **607**
+     - **776**
+     - **811**
+     - **493**
      - **714**
    * - **slack**
-     - **291**
-     - **290**
-     - **123**
-     - **140**
-     - **403**
+     - **280**
+     - **281**
+     - **112**
+     - **77**
+     - **395**
      - **174**
 
 The columns are:
