@@ -142,9 +142,14 @@ Every budget is a time at the block's pin, counted from the mean register arriva
      - out
      - driven by 870 ps (2000 - 30 - 1100)
      - 1,100 ps
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 400 ps in functional mode, where the chains are idle, and 2,000 ps in shift
+   * - ``scan_in``
+     - in
+     - in functional mode no setup requirement, since the chains are idle and the tiles never read it with
+       ``scan_en`` low, and hold 0 ps; in shift, arrive by 2,000 ps
+     - as the budget
+   * - ``scan_out``
+     - out
+     - 400 ps in functional mode and 2,000 ps in shift
      - as the budget
    * - ``rst_n``
      - in
