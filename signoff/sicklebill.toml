@@ -123,6 +123,13 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchroniser, and the tester drives rst_n on clk"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile0.scan_in", "u_tile4.scan_in"]
+modes = ["func"]
+reason = "scan_in has no setup requirement in functional mode, because scan_en low deselects it at the first flop of every tile chain (the tile's netlist is proved equal to RTL that never reads scan_in)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.*", "hresetn"]
 to = ["u_counters.u_sync_enable.*", "u_counters.u_sync_flush.*", "u_counters.u_sync_snapshot.*", "u_counters.u_sync_fabric_reset.*"]
