@@ -425,3 +425,59 @@ register with little logic before it, so their budgets rise to 350 and 600 ps, w
 the tile by the slacks above. The others keep their plan. The tile's constraints and its sign-off configuration
 carry the revised figures. Note that the flat design's mean arrival counts the tiles' own registers, about
 30 ps later than the spine's, so the times at the pin are a little early against the tile's own reference.
+
+
+As laid out
+===========
+
+In S-F11 (clean-checkout ``make signoff`` of commit 043df7b) the stations' registers lie in these heights,
+given by the median and the 10th and 90th percentiles of their placed y:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - registers
+     - 10% (um)
+     - median (um)
+     - 90% (um)
+     - plan (um)
+   * - hash stage (``u_bcast0``), all 1,778
+     - 7.8
+     - 28.1
+     - 196.8
+     - base strip and row 0
+   * - hash stage delivery register
+     - 167.7
+     - 190.9
+     - 202.2
+     - 158.9
+   * - return station 0
+     - 118.8
+     - 140.7
+     - 175.2
+     - 158.9
+   * - broadcast station 1, return station 1
+     - 402.6, 366.4
+     - 430.9, 385.0
+     - 447.4, 419.0
+     - 406.6
+   * - broadcast station 2, return station 2
+     - 654.5, 613.7
+     - 679.6, 632.9
+     - 695.2, 663.9
+     - 654.3
+   * - broadcast station 3, return station 3
+     - 908.8, 862.4
+     - 928.5, 880.2
+     - 943.1, 904.5
+     - 902.0
+
+Every station stays in the 90 um band that the placement guides give it at its row's mid-height. Within the
+band the broadcast stations settle about 24 um above mid-height and the return stations about 22 um below.
+Every row's station moves by about the same amount, so the hops between rows 1 to 3 measure 247.3 to 248.9 um
+between medians, as planned. The hash stage departs from the table under Stations: only its delivery
+register stands at row 0, 32 um above the planned height and level with the tile's broadcast pins, while the
+hash pipeline lies in the base strip beside the ingest skid. The trunks keep their layers and the repeater
+spacing of a third of a hop. At sign-off the top meets setup on these hops (+2.5 ps worst, on a stream input)
+and hold (+2.7 ps at FF).

@@ -312,15 +312,16 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - high
      - The balance pads to a fixed aim, the base feed runs full steps, and the trunk, trees and clock gates of
        both levels take SLVT cells. Budgets of 350 ps (top) and 230 ps (tile) replace the plan's 300 and 250.
-     - ``make clock-insertion`` (S-F8)
+     - ``make clock-insertion`` (S-F8: 657.0 and 109.7 ps; S-F11 in release 1.0: 664.5 and 123.2 ps, still
+       missed)
    * - 6.4
      - Global route ended over the derated capacity at both levels (the tile up to 150 tracks, the top one
        track), and the route targets accepted it.
      - medium
      - The outline set at RTL freeze (tile 172.8 x 237.6 um, strip 61.8 um) and the tail tables and free list
        moved clear of the strip's mouth. The top's global route ends at 0, with no allowance. The tile's still
-       ends over it in front of bank 0 (73 to 157 tracks), and its allowance stays as an open miss.
-     - ``make tile-grt``, ``make top-route`` (T-O1 to T-O10, T-F7, S-F8)
+       ends over it in front of bank 0 (73 to 175 tracks), and its allowance stays as an open miss.
+     - ``make tile-grt``, ``make top-route`` (T-O1 to T-O10, T-F7, S-F8; T-F8 175 tracks and S-F11 0)
    * - 6.5
      - The size report gave the cells at each stage but not why they grow from synthesis to routing.
      - low
@@ -333,4 +334,4 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - low
      - CI runs the flow through the tile's placement, early sign-off with the top synthesised on the placed
        tile's views, and the benches beside the flow. The routed tile's equivalence runs in ``make signoff``.
-     - ``.ci/run`` on a clean checkout of commit 5464971: 849 s
+     - ``.ci/run`` on a clean checkout of commit 5464971: 849 s; of commit c9fbcc6: 555 s

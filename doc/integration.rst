@@ -8,9 +8,11 @@ refill, ``clk`` and ``rst_n`` sit. The rules at the ports are in *Sicklebill-PRT
 and clock plan in *Sicklebill-PRT specification*. Here we give what the chip needs to place, clock, reset,
 power and test the block.
 
-The figures come from the latest layouts, S-F8 for the top and T-F7 for the tile (commit e6474e3), unless a
-figure names another run. Neither is signed off. Slack is at SS with 5% OCV and 30 ps setup uncertainty, and
-every figure that passes through the tiles' SRAMs rests on their typical-only views, so it is an estimate.
+The figures come from release 1.0, S-F11 for the top and T-F8 for the tile, in the clean-checkout ``make
+signoff`` of commit 043df7b, unless a figure names another run. Each level passes the sign-off command on its
+own, and the timing and clock across both levels miss (see Not yet delivered). Slack is at SS with 5% OCV and
+30 ps setup uncertainty, and every figure that passes through the tiles' SRAMs rests on their typical-only
+views, so it is an estimate.
 
 
 Outline and pins
@@ -74,40 +76,40 @@ engine's. The DMA engine must therefore clock its registers on the port paths at
 arrival, counted from the shared root: the chip's delay from the root to the block's ``clk`` pin plus the figure
 below, within the block's skew. The figures below are from the flat analysis of the
 routed top with its eight routed tiles (``make clock-insertion`` and ``make flat-timing``). The limits are 590 ps
-of insertion and 100 ps of skew at SS, and S-F8 misses both. The last column takes the figures of the run that is
-handed off.
+of insertion and 100 ps of skew at SS, and S-F11 misses both. The first two columns are the run that is handed
+off.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - ``clk``, from its pin
+     - S-F11, SS
+     - S-F11, FF
      - S-F8, SS
-     - S-F8, FF
-     - S-F7, SS
    * - mean register arrival, which the DMA engine must match
+     - 591.7 ps
+     - 460.6 ps
      - 590.3 ps
-     - 459.9 ps
-     - 669.8 ps
    * - latest sink
+     - 664.5 ps
+     - 513.6 ps
      - 657.0 ps
-     - 524.8 ps
-     - 718.9 ps
    * - earliest sink
+     - 541.3 ps
+     - 408.7 ps
      - 547.3 ps
-     - 420.4 ps
-     - 588.6 ps
    * - skew, latest minus earliest
+     - 123.2 ps
+     - 104.8 ps
      - 109.7 ps
-     - 104.5 ps
-     - 130.2 ps
    * - tile clock pins
+     - 372.8 to 404.7 ps
+     - 312.3 to 340.4 ps
      - 361.5 to 394.6 ps
-     - 302.7 to 333.1 ps
-     - 436.8 to 470.1 ps
 
-``hclk`` is not balanced to ``clk``. Its registers see a mean arrival of 180.8 ps at SS and 108.4 ps at FF, with
-18.7 ps and 2.3 ps of skew (S-F8). The block's Liberty carries the insertion of both clocks as its clock tree
+``hclk`` is not balanced to ``clk``. Its registers see a mean arrival of 182.7 ps at SS and 109.2 ps at FF, with
+6.9 ps and 11.3 ps of skew (S-F11). The block's Liberty carries the insertion of both clocks as its clock tree
 paths, so chip timing that reads it sees the same latency.
 
 
@@ -158,10 +160,11 @@ Every budget is a time at the block's pin, counted from the mean register arriva
      - 
 
 The streams' budgets were planned against the spine's legs of *Sicklebill-PRT bus plan*, Hop budgets (ingest
-skid to hash, return station 0 to egress). S-F8 does not meet them yet: the flat analysis misses setup by 31.5 ps
-on 258 endpoints, all of them egress outputs, and on the tiles' views the block misses by 12.1 ps on 2
-endpoints inside the block (between broadcast stations 0 and 1). On the tiles' views hold misses by 9.7 ps at FF
-on 503 endpoints behind the ingest inputs, while the flat analysis meets it by 0.25 ps.
+skid to hash, return station 0 to egress). On the tiles' views S-F11 meets them at sign-off, by 2.5 ps of setup
+at SS (``in_tdata[264]``) and 2.7 ps of hold at FF (``in_tkeep[28]``), counted from the top's own mean register
+arrival. The flat analysis counts them from the mean of the whole block, which the tiles' registers pull later,
+and there the base strip's port registers are clocked some 50 ps early: setup misses by 39.2 ps on 902
+endpoints behind the stream and refill inputs, and hold by 11.7 ps at FF on 170 egress outputs.
 
 
 Resets
@@ -218,8 +221,8 @@ Its supply pins are the straps of its grid:
 
 The chip's grid must meet the M9 straps where the LEF gives them. Static IR drop is limited to 3% per rail from
 the block's pins, split as 1.5% in the tiles and 1.5% at the top, and the chip's drop down to the pins comes on
-top of that. The measured drops are 1.19% (8.3 mV) in the tile (T-F3) and 0.71% (4.95 mV) at the top with the
-tiles as abstracts (S-F4). The top with the tiles' grids merged has not been analysed.
+top of that. The measured drops are 1.16% on ``VDD`` and 0.92% on ``VSS`` in the tile (T-F8), and 1.15% and 1.04%
+at the top with the tiles' grids merged and each tile's own power (S-F11).
 
 The analysis takes 3 mW for each ``fakeram_256x128`` and 1 mW for each other macro. A tile holds eight
 ``fakeram_256x128``, one ``fakeram7_256x32`` and two ``fakeregfile_32x46``, 27 mW, so the block's 88 macros
@@ -254,17 +257,18 @@ Top chain ``j`` runs from ``scan_in[j]`` through chain ``j mod 8`` of tiles 0, 1
 and 6 (``j >= 8``), then through its share of the spine flops to ``scan_out[j]``. Every flop is in a chain except
 the two stages of the ``rst_n`` synchroniser.
 
-- The chains hold 7,914 to 7,988 flops, four tile chains of 1,775 or 1,776 flops each and the rest in the spine
-  (S-F8 with T-F7), so a load takes about 80 us at 100 MHz.
+- The chains hold 7,915 to 7,987 flops, four tile chains of 1,776 flops each and the rest in the spine
+  (S-F11 with T-F8), so a load takes about 80 us at 100 MHz.
 - Chains 2, 5, 7, 9, 11, 12, 14 and 15 return the complement of what was shifted in, because the ASAP7 scan flop
   has only an inverted output.
 - A chain that passes between ``clk`` and ``hclk`` registers does so through a lockup latch (32 in the spine, 125
   in each tile). Both clocks run at 100 MHz in shift, and the shift test of the routed top passes with ``hclk``
-  2.5 ns and 7.5 ns behind ``clk`` (``make top-scan-shift``, S-F8).
+  2.5 ns and 7.5 ns behind ``clk`` (``make top-scan-shift``, S-F11).
 
 Only the functional and shift modes are timed, so capture timing for ATPG is not part of this delivery. In shift
 mode a released ``rst_n`` raises the synchroniser's output directly, so its stages' clear has no removal check
-there, and flat shift timing passes in S-F8.
+there. Flat shift timing of S-F11 meets setup and misses hold by 11.7 ps at FF on the egress outputs, as in
+the functional mode.
 
 
 Spine trunks
@@ -286,7 +290,7 @@ wiring under the block's area that the chip must leave alone (*Sicklebill-PRT bu
      - up
      - 554
      - M5
-     - ``BUFx4_ASAP7_75t_R`` every third of a hop (about 76 um), one on the 130 um base leg
+     - ``BUFx4_ASAP7_75t_R`` every third of a hop (about 82.6 um), one on the base leg of about 139 um
    * - return
      - down
      - 571
@@ -298,8 +302,9 @@ wiring under the block's area that the chip must leave alone (*Sicklebill-PRT bu
      - M4
      - one driver a bit where repair needs it
 
-The stations stand at y 149.1, 377.2, 605.4 and 833.6 um, 228.16 um apart at the rows' mid-heights, with the ingest
-skid and egress register in the 40 um base strip below station 0.
+The stations stand in a 90 um band at each row's mid-height, y 158.9, 406.6, 654.3 and 902.0 um, 247.68 um apart,
+with the ingest skid, the hash pipeline and the egress register in the 40 um base strip below station 0
+(*Sicklebill-PRT bus plan*, As laid out).
 
 
 Hand-off views
@@ -318,7 +323,7 @@ summary of its reports into the run records.
    * - GDS
      - the tile, and the block with the tile's own layout merged in its eight places. The kit has no layout for
        the SRAM macros, so they stay empty cells. The merge reads the library cells of the kit's GDS and of the
-       tile's, so 269 of them hold each shape twice over the same geometry (S-F8).
+       tile's, so 259 of them hold each shape twice over the same geometry (S-F11).
    * - LEF
      - the block, 1,366 pins (1,364 signal and two supply) and the obstructions above; the tile, 172.8 x
        237.6 um with 1,171 signal pins on M4, its supply pins on M6, and M1 to M6 blocked
@@ -353,8 +358,9 @@ and ``rf_ready``. The models leave out the exceptions with ``-through`` or ``-to
 Not yet delivered
 =================
 
-- The block is not signed off. The sign-off runs of T-F7 and S-F8 and their misses are in the run records and
-  the pending list.
-- Flat timing of S-F8 misses setup by 31.5 ps at SS on 258 egress outputs in functional mode, and meets hold in
-  both modes. Its clock misses the insertion and skew limits, as given under Clocks.
-- The merged GDS has not been through LVS, and the merged grid has not been through IR drop analysis.
+- The block is not signed off as a whole. Each level passes the sign-off command (T-F8, S-F11), but the flat
+  timing across the levels misses setup by 39.2 ps at SS on 902 endpoints and hold by 11.7 ps at FF on 170
+  egress outputs, and the clock misses the insertion and skew limits, as given under Clocks.
+- The SPEF and Liberty of the hand-off come from the flow's own extraction. On it the top misses setup at SS by
+  34.9 ps on 705 endpoints (return station 0 to the egress register), where sign-off's extraction, on which the
+  top was repaired, meets it by 2.5 ps. Chip timing that reads these views sees the pessimistic figure.

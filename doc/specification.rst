@@ -757,7 +757,7 @@ which the top's floorplan rounds to its grids as 414.72 x 1030.86 um, 1:2.49.
    :width: 300
    :alt: placed tile
 
-The placed tile (T-F7), shown with the spine edge on the left: the logic column with the free list and the tail
+The placed tile (T-F8), shown with the spine edge on the left: the logic column with the free list and the tail
 tables, and the pool's two rows of mirrored bank pairs on the right.
 
 **Outline.** The outline was set at RTL freeze (commit d9fce72, see Size) and is held by the locked limits: a
@@ -1231,6 +1231,42 @@ The insertion still misses the 590 ps limit, by 67 ps, and the skew its 100 ps b
 banks behind their clock gates, come some 260 ps after the tile's pin against 230 ps. Four attempts have missed
 the limit, and it stays an open miss with this figure.
 
+**As built in the fourth pass.** The base strip's feed once ran a full step up to its tap and back down to the
+base roots, so the base strip's registers came early against the rows at the slow corner and late at the fast
+one. S-F10 folds the feed at its fourth inverter, with its tap beside the roots (run record T-F8 and S-F10),
+which met the top's hold at the fast corner at sign-off. In release 1.0 (S-F11 with T-F8, clean-checkout ``make
+signoff`` of commit 043df7b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - tile clock pins
+     - 372.8 to 404.7 ps
+     - 312.3 to 340.4 ps
+   * - ``clk`` insertion, latest and earliest sink
+     - 664.5 ps, 541.3 ps
+     - 513.6 ps, 408.7 ps
+   * - spine flops
+     - 541.3 to 624.5 ps
+     - 408.7 to 472.6 ps
+   * - tile flops, SRAM clock pins
+     - 558.5 to 643.6 ps, 580.1 to 664.5 ps
+     - 437.9 to 513.6 ps, 456.5 to 504.3 ps
+   * - ``clk`` skew, latest minus earliest
+     - 123.2 ps
+     - 104.8 ps
+   * - ``hclk`` skew
+     - 6.9 ps
+     - 11.3 ps
+
+The insertion misses its limit by 74.5 ps and the skew by 23.2 ps. The latest sinks are the first pipe's table
+SRAMs in tiles 0 and 1, some 260 ps after their tile's pin, and the earliest are the base strip's registers.
+The fold brought the earliest sink from 565.5 ps (S-F9) to 541.3 ps at the slow corner, which widened the skew
+from 99.2 ps. Five attempts have missed the insertion, and both figures stay open misses.
+
 
 Scan and clock gating
 =====================
@@ -1380,25 +1416,25 @@ which among them tolerates bursts aimed at one tile best.
      - run
    * - tile (``sb_tile``)
      - 39,012, of them 14,208 registers
-     - 48,017 placed, 58,727 routed (T-F7)
-     - ``make tile-synth``, ``make size-report``, commit e6474e3
+     - 48,017 placed, 56,531 routed (T-F8)
+     - ``make size-report`` in the clean-checkout ``make signoff``, commit 043df7b
    * - spine (``sicklebill`` without tiles)
-     - 40,087, of them 13,547 registers
-     - 80,236 routed (S-F8)
-     - ``make top-synth``, ``make size-report``, commit e6474e3
+     - 40,100, of them 13,547 registers
+     - 84,648 routed (S-F11)
+     - as the tile
    * - block (eight tiles and the spine)
-     - 352,183
-     - 550,052 routed, with 88 macros
+     - 352,196
+     - 536,896 routed, with 88 macros
      - sum of the levels
 
-The routed block holds 1,692,314 standard cells in all, of which 1,142,262 are taps, tie cells and fill. At the
+The routed block holds 1,678,242 standard cells in all, of which 1,141,346 are taps, tie cells and fill. At the
 RTL freeze (commit d9fce72) the tile synthesised to 39,152 cells and the spine to 40,208.
 
 **Growth from synthesis to routing.** ``make size-report`` sorts the logic cells of each routed level against its
 synthesised netlist. A cell of the netlist is kept, resized or swapped for its scan twin by name, and every other
 cell was added by layout and falls in a class by the name that its step gives it. Repair buffers are those of
 setup, slew and capacitance repair, and each class is also counted by the unit that its cells drive. On the
-layouts of T-F7 and S-F8:
+layouts of T-F8 and S-F11 (commit 043df7b):
 
 .. list-table::
    :header-rows: 1
@@ -1414,35 +1450,36 @@ layouts of T-F7 and S-F8:
      - growth
      - resized
    * - tile
-     - 7,252
-     - 316
-     - 1,108
-     - 1,168
+     - 5,206
+     - 156
+     - 1,107
+     - 1,167
      - 0
-     - 10,552
-     - 805
-     - 19,716
-     - 10,093
+     - 10,811
+     - 1,052
+     - 17,520
+     - 10,614
    * - spine
-     - 15,793
-     - 255
-     - 907
-     - 822
-     - 109
-     - 22,551
-     - 318
-     - 40,151
-     - 8,103
+     - 19,857
+     - 249
+     - 892
+     - 1,325
+     - 124
+     - 22,473
+     - 402
+     - 44,550
+     - 7,972
 
-Repair buffers are the largest class at both levels. In the tile, 4,968 of them drive the pool: the write data
-and addresses of both pipes fan out to eight banks across the strip, and the pair selects' read data crosses it
-back. The next class is hold, 3,812 buffers on the pool's SRAM inputs, which need about 50 ps of hold at every
-corner, and 2,531 in the drain and the output skid, whose registers sit on the late branches of the tile's
-gated tree. In the spine the repair buffers sit on the two trunks (8,429 on the return stations' inputs and
-7,923 on the broadcast stations'), since the router's repair, not the planned repeater stations, spaces the long
-wires up the spine. Spine hold comes next (15,793), and its cause is the clock: the spine's flops are clocked
-562 to 629 ps after the ``clk`` port (S-F8), so every ingest input (6,529 buffers) and every station input fed
-from a row below must be delayed against a minimum input delay of 0 (see Clock tree). The first pass (T-F6 and
+The growth also counts 125 lockup latches in the tile and 32 in the spine. Repair buffers are the largest class
+at both levels. In the tile, 4,938 of them drive the pool: the write data and addresses of both pipes fan out to
+eight banks across the strip, and the pair selects' read data crosses it back. The next class is hold, 4,361
+buffers on the pool's inputs, whose SRAMs need about 50 ps of hold at every corner. In the spine the repair
+buffers sit on the two trunks (8,653 on the return stations' inputs and 7,889 on the broadcast stations'), since
+the router's repair, not the planned repeater stations, spaces the long wires up the spine. Spine hold comes
+next (19,857), and its cause is the clock: the spine's flops are clocked 541 to 625 ps after the ``clk`` port
+(S-F11), so every ingest input (6,701 buffers) and every station input fed from a row below must be delayed
+against a minimum input delay of 0 (see Clock tree). S-F10's ECO on sign-off's extraction added hold buffers
+there too. The layouts of T-F7 and S-F8 grew by 19,716 cells in the tile and 40,151 in the spine. The first pass (T-F6 and
 S-F7) grew by 15,462 cells in the tile and 46,657 in the spine.
 
 **RTL freeze.** The RTL is frozen at commit d9fce72. The last changes before it were the run rule for hot

@@ -308,6 +308,42 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - 0
      - 414.7 x 1030.9 um
+   * - T-F8
+     - sb_tile
+     - routed, repaired, GDS; macro clock buffers that slow their net by more than 2 ps refused (d400c07)
+     - +18.2 (flow)
+     - 0
+     - +10.7 (flow)
+     - 175 (derated)
+     - 0
+     - 172.8 x 237.6 um, 52.1%
+   * - S-F10
+     - sicklebill
+     - routed, repaired, ECO on sign-off's SPEF, timing items of sign-off (d400c07, T-F8 views)
+     - -2.7 (sign-off)
+     - 
+     - +3.2 (sign-off, FF)
+     - 0
+     - not run
+     - 414.7 x 1030.9 um
+   * - T-F8
+     - sb_tile
+     - clean-checkout make signoff (c9fbcc6 and 043df7b), SIGNOFF PASS
+     - +27.4 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 175 (derated)
+     - 0
+     - 172.8 x 237.6 um, 52.1%
+   * - S-F11
+     - sicklebill
+     - clean-checkout make signoff (c9fbcc6 and 043df7b), ECO keeping the setup margin (e6c1020, T-F8 views)
+     - +2.5 (sign-off), -39.17 (flat)
+     - -18,437 (flat)
+     - +2.7 (sign-off, FF), -11.67 (flat, FF)
+     - 0
+     - 0
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -322,4 +358,6 @@ Each run that decided something has a record of its own in this folder, titled b
 - S-F3 to S-F6, the top's clock trunk on the routed tile, with T-F4 and T-F5
 - T-F3 and S-F4, the full sign-off runs of both levels
 - T-C1 and S-C1, the tile's tree and the spine's trees
-- T-O1 to T-O10, T-F7 and S-F8, the outline at RTL freeze
+- T-O1 to T-O10, T-F7, S-F8 and S-F9, the outline at RTL freeze
+- T-F8 and S-F10, the tile's macro clocks and the top's ECO
+- T-F8 and S-F11, make signoff from a clean checkout
