@@ -140,8 +140,8 @@ unequal) and the shift test of its stitched chains; and `signoff run --early` on
 netlist, synthesised against the placed tile's views. Then the latency and four-state reset tests run with their
 faults. `.ci/run` installs what it needs and calls it.
 
-`.ci/run` passed on a clean checkout of commit c9fbcc6 with an empty home folder in 555 seconds (9 minutes) on
-15 cores, against 39 minutes when CI still routed the tile (commit 353aa76).The later commits change the sign-off configuration's
+`.ci/run` passed on a clean checkout of commit 632b1f5 (release 1.0) with an empty home folder in 586 seconds
+(10 minutes) on 15 cores, and on commit c9fbcc6 in 555 seconds, against 39 minutes when CI still routed the tile (commit 353aa76).The later commits change the sign-off configuration's
 crossing list, the documents and the run records.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
