@@ -86,6 +86,8 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 TILE_FINAL = $(TILE_ROUTE_RESULTS)
 TOP_FINAL = $(TOP_RESULTS)
+# The flat timing of the hand-off reads the parasitics handed off, the flow's, where make signoff reads sign-off's.
+HANDOFF_FLAT_SPEF = FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_TILE_SPEF=$(TILE_FINAL)/6_final.spef
 
 .PHONY: handoff handoff-excerpts
 handoff: tile-final tile-views top-final top-views
@@ -141,13 +143,13 @@ handoff: tile-final tile-views top-final top-views
 	$(PYTHON) flow/scripts/handoff_gds.py $(HANDOFF)/sicklebill/sicklebill.gds sicklebill $(HANDOFF)/sb_tile/sb_tile.gds sb_tile \
 		| tee $(HANDOFF)/sicklebill/gds_check.txt; [ "$$(tail -1 $(HANDOFF)/sicklebill/gds_check.txt)" = "PASS gds" ]
 	rm -f $(FLAT_BUILD)/summary.txt $(CLOCK_INSERTION_BUILD)/summary.txt
-	@$(MAKE) --no-print-directory flat-timing || echo "handoff: flat timing has misses; see $(HANDOFF)/flat_timing/summary.txt"
+	@$(MAKE) --no-print-directory flat-timing $(HANDOFF_FLAT_SPEF) || echo "handoff: flat timing has misses; see $(HANDOFF)/flat_timing/summary.txt"
 	cp $(FLAT_BUILD)/summary.txt $(addprefix $(FLAT_BUILD)/,$(addsuffix .log,$(FLAT_SESSIONS))) $(HANDOFF)/flat_timing/
 	@for session in $(FLAT_SESSIONS); do \
 		awk -v session=$$session '$$1 == session && $$5 ~ /^-?[0-9.]+$$/ {found = 1} END {exit !found}' \
 			$(HANDOFF)/flat_timing/summary.txt || { echo "handoff: flat timing $$session has no hold figures"; exit 1; }; \
 	done
-	@$(MAKE) --no-print-directory clock-insertion \
+	@$(MAKE) --no-print-directory clock-insertion $(HANDOFF_FLAT_SPEF) \
 		|| echo "handoff: clock insertion misses its limits; see $(HANDOFF)/clock_insertion/summary.txt"
 	cp $(CLOCK_INSERTION_BUILD)/summary.txt $(CLOCK_INSERTION_BUILD)/slow.log $(CLOCK_INSERTION_BUILD)/fast.log $(HANDOFF)/clock_insertion/
 	@for corner in slow fast; do \

@@ -10,71 +10,10 @@ global trunk_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Register clock pins under a net, through buffers, inverters and clock gates.
-proc clock_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-# Clock gates under a net, through buffers and inverters.
-proc clock_gates {net} {
-  set gates {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend gates $inst
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $gates
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # TILE LATENCY
-set tile_view ""
-foreach file $::env(LIB_FILES) {
-  if {[string match *sb_tile*slow*.lib [file tail $file]]} {
-    set tile_view $file
-  }
-}
-if {$tile_view eq ""} {
-  utl::error FLW 985 "clock balance: no slow view of sb_tile among LIB_FILES"
-}
-set view [open $tile_view]
-set text [read $view]
-close $view
-set tree_paths {}
-foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $kind]
-  if {![regexp $pattern $text -> value]} {
-    utl::error FLW 986 "clock balance: no ${kind}_clock_tree_path in $tile_view"
-  }
-  lappend tree_paths $value
-}
+set tree_paths [tile_tree_paths]
 set ::tile_latency [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
 utl::info FLW 987 [format "clock balance: tile clock tree paths %.1f to %.1f ps, tile pins count %.1f ps late" \
   {*}$tree_paths $::tile_latency]
@@ -107,63 +46,6 @@ proc latencies {targets} {
     dict set found $driver [expr {[mean_arrival $pins] - $start}]
   }
   return $found
-}
-
-# A buffer goes in between the driver or gate and the net that feeds it.
-proc pad {driver master} {
-  global trunk_cells
-  set block [ord::get_db_block]
-  set inst [$block findInst $driver]
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
-  }
-  set feed [$input getNet]
-  set index 0
-  while {[$block findInst ${driver}_pad$index] ne "NULL"} {
-    incr index
-  }
-  set name ${driver}_pad$index
-  set net [odb::dbNet_create $block ${name}_net]
-  set cell [odb::dbInst_create $block $master $name]
-  # The trunk's cells and nets are held from the tools, and from this edit too unless released for it.
-  set held [list [$feed isDoNotTouch] [$inst isDoNotTouch]]
-  $feed setDoNotTouch 0
-  $inst setDoNotTouch 0
-  [$cell findITerm A] connect $feed
-  [$cell findITerm Y] connect $net
-  $input disconnect
-  $input connect $net
-  $feed setDoNotTouch [lindex $held 0]
-  $inst setDoNotTouch [lindex $held 1]
-  $cell setLocation {*}[$inst getLocation]
-  $cell setPlacementStatus PLACED
-  lappend trunk_cells $name
-  return $name
-}
-
-# Takes a pad out again, joining its input net to what it drove.
-proc unpad {name} {
-  global trunk_cells
-  set block [ord::get_db_block]
-  set cell [$block findInst $name]
-  set feed [[$cell findITerm A] getNet]
-  set net [[$cell findITerm Y] getNet]
-  set held [$feed isDoNotTouch]
-  $feed setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $cell} continue
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $feed
-    $inst setDoNotTouch $kept
-  }
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $net
-  $feed setDoNotTouch $held
-  set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $name]
 }
 
 # Every target is padded towards one aim, the latest target as the tree left it, which stays fixed. Coarse pads
