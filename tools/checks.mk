@@ -1,14 +1,19 @@
 # FLAT TIMING AND CLOCK INSERTION
 # Both levels are timed flat in laypnr: the top's and the tile's routed netlists, the top's parasitics and the
 # tile's read once for each instance, one mode and one corner a session. Several corners in one session would
-# mix their delays.
+# mix their delays. The parasitics are sign-off's own extraction of each level, on which each level is signed off
+# and the top's ECO repairs, so make signoff runs the sign-off command first. The flow's extraction gives M7 less
+# capacitance and M6 more, and put the clock taps in another order (S-F11), so a flat reading on it judged a clock
+# that neither level's sign-off sees. The flow's SPEF can still be read by setting FLAT_TOP_SPEF and FLAT_TILE_SPEF.
 FLAT_THREADS ?= 4
 FLAT_BUILD ?= build/flat_timing
 CLOCK_INSERTION_BUILD ?= build/clock_insertion
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_PARASITICS ?= build/signoff_top/parasitics
+FLAT_TOP_SPEF ?= $(FLAT_TOP_PARASITICS)/$$spef.spef
 FLAT_TILE_NETLIST ?= $(TILE_ROUTE_RESULTS)/6_final.v
-FLAT_TILE_SPEF ?= $(TILE_ROUTE_RESULTS)/6_final.spef
+FLAT_TILE_PARASITICS ?= build/signoff_tile/parasitics
+FLAT_TILE_SPEF ?= $(FLAT_TILE_PARASITICS)/$$spef.spef
 FLAT_SESSIONS ?= func_slow func_fast shift_slow shift_fast
 # Loaded drivers without parasitics, and partly annotated ones, that a session accepts.
 FLAT_UNANNOTATED_LIMIT ?= 0
@@ -49,7 +54,7 @@ flat-timing:
 	@slow='$(FLAT_SLOW_LIBS)'; fast='$(FLAT_FAST_LIBS)'; \
 	for session in $(FLAT_SESSIONS); do \
 		mode=$${session%_*}; corner=$${session#*_}; \
-		if [ "$$corner" = slow ]; then libs=$$slow; else libs=$$fast; fi; \
+		if [ "$$corner" = slow ]; then libs=$$slow; spef=SS; else libs=$$fast; spef=FF; fi; \
 		rm -f $(FLAT_BUILD)/$$session.log $(FLAT_BUILD)/$$session.status; \
 		$(call flat_run,$(FLAT_BUILD),$$session,flow/scripts/flat_timing.tcl); \
 	done
@@ -68,7 +73,7 @@ clock-insertion:
 	@mkdir -p $(CLOCK_INSERTION_BUILD)
 	@mode=func; slow='$(FLAT_SLOW_LIBS)'; fast='$(FLAT_FAST_LIBS)'; \
 	for corner in slow fast; do \
-		if [ "$$corner" = slow ]; then libs=$$slow; else libs=$$fast; fi; \
+		if [ "$$corner" = slow ]; then libs=$$slow; spef=SS; else libs=$$fast; spef=FF; fi; \
 		rm -f $(CLOCK_INSERTION_BUILD)/$$corner.log $(CLOCK_INSERTION_BUILD)/$$corner.status; \
 		$(call flat_run,$(CLOCK_INSERTION_BUILD),$$corner,flow/scripts/clock_insertion.tcl,$(clock_env)); \
 	done

@@ -46,8 +46,8 @@ $(eval $(call top_stamp,netlist,$(TOP_RESULTS)/1_2_yosys.v constraints/sicklebil
 $(eval $(call top_stamp,floorplan,flow/top/layer_rc.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/macros.tcl flow/top/guides.tcl flow/top/pdn.tcl $(TOP_TILE_VIEWS)/sb_tile.lef $(TOP_TILE_VIEWS)/sb_tile_slow.lib $(TOP_TILE_VIEWS)/sb_tile_fast.lib,$(call top_settings,PLACEMENT)))
 $(eval $(call top_stamp,place,constraints/sicklebill.func.sdc constraints/sicklebill.flow.sdc flow/top/port_buffers.tcl flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl,$(call top_settings,CLOCK TREE)))
 $(eval $(call top_stamp,groute,flow/top/groute.tcl,))
-$(eval $(call top_stamp,cts,flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl /opt/signoff/sdc.tcl,$(call top_settings,ROUTING)))
-$(eval $(call top_stamp,route,flow/top/route_ndr.tcl tools/top_route.tcl tools/routed_repair.tcl flow/top/eco.tcl $(TOP_SDC) constraints/sicklebill.func.sdc signoff/sicklebill.toml,$(call top_settings,FINISHING) $(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)))
+$(eval $(call top_stamp,cts,flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/clock_procs.tcl flow/top/post_cts.tcl /opt/signoff/sdc.tcl,$(call top_settings,ROUTING)))
+$(eval $(call top_stamp,route,flow/top/route_ndr.tcl tools/top_route.tcl tools/routed_repair.tcl flow/top/clock_eco.tcl flow/top/clock_procs.tcl flow/top/eco.tcl $(TOP_SDC) constraints/sicklebill.func.sdc signoff/sicklebill.toml,$(call top_settings,FINISHING) $(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)))
 $(eval $(call top_stamp,final,flow/sicklebill/config.mk,))
 $(eval $(call top_stamp,report,flow/top/report.tcl flow/top/image.tcl,))
 
@@ -102,7 +102,9 @@ $(TOP_RESULTS)/4_cts.def: $(TOP_RESULTS)/3_6_place_repair_timing.def $(TOP_STAMP
 # The routed database is then repaired on its extracted parasitics (routed_repair.tcl), which keeps the one before
 # as 5_route_unrepaired.odb. The constraints are read again there, on the routed wires. Last, the ECO (eco.tcl)
 # times the repaired database on sign-off's own extraction of it, repairs what misses there and routes the touched
-# nets again; the database before it stays as 5_route_pre_eco.odb. The sign-off command's exit status is not
+# nets again; the database before it stays as 5_route_pre_eco.odb. Ahead of it, the clock ECO (clock_eco.tcl) pads
+# the clock on the same extraction and routes the pads, which it writes as 5_route_clocked.odb, and sign-off
+# extracts that again for the ECO. The sign-off command's exit status is not
 # used, since its parasitics item alone passes or fails on what the ECO is about to mend; the SPEF must exist.
 TOP_CONGESTION = $(addprefix $(TOP_REPORTS)/congestion,.rpt _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt)
 top-route: $(TOP_RESULTS)/5_route.def
@@ -128,8 +130,19 @@ $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/4_cts.def $(TOP_STAMPS)/route.md5
 	  --out $(TOP_ECO_PARASITICS) > $(TOP_WORK)/eco_parasitics.log 2>&1 || true
 	@test -s $(TOP_ECO_PARASITICS)/parasitics/SS.spef || { tail -20 $(TOP_WORK)/eco_parasitics.log; \
 	  echo "top-route: sign-off wrote no parasitics for the ECO"; exit 1; }
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_route_pre_eco.odb \
-	  ECO_OUTPUT=5_route.odb ECO_SPEF=$(TOP_ECO_PARASITICS)/parasitics/SS.spef ECO_SDC=$(abspath $(TOP_SDC)) \
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/clock_eco.tcl) RUN_LOG_NAME_STEM=5_5_clock_eco \
+	  CLOCK_ECO_INPUT=5_route_pre_eco.odb CLOCK_ECO_OUTPUT=5_route_clocked.odb \
+	  CLOCK_ECO_SPEF=$(TOP_ECO_PARASITICS)/parasitics/SS.spef CLOCK_ECO_SDC=$(abspath $(TOP_SDC))
+	@grep '^clock eco:' $(TOP_WORK)/logs/asap7/sicklebill/base/5_5_clock_eco.log
+	@test -f $(TOP_RESULTS)/5_route_clocked.odb || { echo "top-route: the clock ECO wrote no database"; exit 1; }
+	$(call top_def,5_route_clocked)
+	rm -rf $(TOP_CLOCK_ECO_PARASITICS)
+	$(SIGNOFF) run signoff/sicklebill.toml --only parasitics -D top_layout=5_route_clocked -j $(TOP_ECO_JOBS) \
+	  --out $(TOP_CLOCK_ECO_PARASITICS) > $(TOP_WORK)/clock_eco_parasitics.log 2>&1 || true
+	@test -s $(TOP_CLOCK_ECO_PARASITICS)/parasitics/SS.spef || { tail -20 $(TOP_WORK)/clock_eco_parasitics.log; \
+	  echo "top-route: sign-off wrote no parasitics after the clock ECO"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco ECO_INPUT=5_route_clocked.odb \
+	  ECO_OUTPUT=5_route.odb ECO_SPEF=$(TOP_CLOCK_ECO_PARASITICS)/parasitics/SS.spef ECO_SDC=$(abspath $(TOP_SDC)) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	@grep '^eco:' $(TOP_WORK)/logs/asap7/sicklebill/base/5_5_eco.log
 	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-route: the ECO wrote no database"; exit 1; }
@@ -150,6 +163,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_STAMPS)/final.md5
 # target fails on any overflow, as the route target does; TOP_OVERFLOW_LIMIT serves both.
 TOP_GROUTE = $(TOP_WORK)/groute
 TOP_ECO_PARASITICS = $(TOP_WORK)/eco_parasitics
+TOP_CLOCK_ECO_PARASITICS = $(TOP_WORK)/clock_eco_parasitics
 TOP_OVERFLOW_LIMIT ?= 0
 TOP_LAYERS = $(call top_orfs_value,MIN_ROUTING_LAYER)-$(call top_orfs_value,MAX_ROUTING_LAYER)
 
