@@ -312,8 +312,9 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - high
      - The balance pads to a fixed aim, the base feed runs full steps, and the trunk, trees and clock gates of
        both levels take SLVT cells. Budgets of 350 ps (top) and 230 ps (tile) replace the plan's 300 and 250.
-     - ``make clock-insertion`` (S-F8: 657.0 and 109.7 ps; S-F11 in release 1.0: 664.5 and 123.2 ps, still
-       missed)
+       A clock ECO pads the routed top on sign-off's extraction up to the latest tile driver (S-F12).
+     - ``make clock-insertion`` (S-F8: 657.0 and 109.7 ps; S-F11 in release 1.0: 664.5 and 123.2 ps; S-F12
+       after the clock ECO, on sign-off's extraction: 689.1 ps, still missed, and 87.9 ps, met)
    * - 6.4
      - Global route ended over the derated capacity at both levels (the tile up to 150 tracks, the top one
        track), and the route targets accepted it.

@@ -8,9 +8,10 @@ refill, ``clk`` and ``rst_n`` sit. The rules at the ports are in *Sicklebill-PRT
 and clock plan in *Sicklebill-PRT specification*. Here we give what the chip needs to place, clock, reset,
 power and test the block.
 
-The figures come from release 1.0, S-F11 for the top and T-F8 for the tile, in the clean-checkout ``make
-signoff`` of commit 043df7b, unless a figure names another run. Each level passes the sign-off command on its
-own, and the timing and clock across both levels miss (see Not yet delivered). Slack is at SS with 5% OCV and
+The figures come from S-F12 for the top and T-F8 for the tile, in the clean-checkout ``make signoff`` of
+commit 0bd7baa, unless a figure names another run. Each level passes the sign-off command on its own, the flat
+timing across both levels passes on sign-off's extraction, and the clock insertion misses its limit (see Not yet
+delivered). Slack is at SS with 5% OCV and
 30 ps setup uncertainty, and every figure that passes through the tiles' SRAMs rests on their typical-only
 views, so it is an estimate.
 
@@ -75,41 +76,42 @@ The port budgets count from the mean clock arrival at the registers, on the bloc
 engine's. The DMA engine must therefore clock its registers on the port paths at the block's mean register
 arrival, counted from the shared root: the chip's delay from the root to the block's ``clk`` pin plus the figure
 below, within the block's skew. The figures below are from the flat analysis of the
-routed top with its eight routed tiles (``make clock-insertion`` and ``make flat-timing``). The limits are 590 ps
-of insertion and 100 ps of skew at SS, and S-F11 misses both. The first two columns are the run that is handed
-off.
+routed top with its eight routed tiles (``make clock-insertion`` and ``make flat-timing``) on sign-off's
+extraction of each level. The limits are 590 ps of insertion and 100 ps of skew at SS, and S-F12 meets the skew
+and misses the insertion. The first two columns are the run that is handed off. On the flow's extraction, which
+the hand-off SPEF carries, the same layouts give 668.0 ps of insertion and 114.0 ps of skew at SS.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - ``clk``, from its pin
+     - S-F12, SS
+     - S-F12, FF
      - S-F11, SS
-     - S-F11, FF
-     - S-F8, SS
    * - mean register arrival, which the DMA engine must match
-     - 591.7 ps
-     - 460.6 ps
-     - 590.3 ps
+     - 630.4 ps
+     - 492.0 ps
+     - 616.4 ps
    * - latest sink
-     - 664.5 ps
-     - 513.6 ps
-     - 657.0 ps
+     - 689.1 ps
+     - 537.9 ps
+     - 689.1 ps
    * - earliest sink
-     - 541.3 ps
-     - 408.7 ps
-     - 547.3 ps
+     - 601.2 ps
+     - 462.8 ps
+     - 572.7 ps
    * - skew, latest minus earliest
-     - 123.2 ps
-     - 104.8 ps
-     - 109.7 ps
+     - 87.9 ps
+     - 75.1 ps
+     - 116.4 ps
    * - tile clock pins
-     - 372.8 to 404.7 ps
-     - 312.3 to 340.4 ps
-     - 361.5 to 394.6 ps
+     - 418.1 to 431.0 ps
+     - 344.5 to 364.8 ps
+     - 389.0 to 431.0 ps
 
-``hclk`` is not balanced to ``clk``. Its registers see a mean arrival of 182.7 ps at SS and 109.2 ps at FF, with
-6.9 ps and 11.3 ps of skew (S-F11). The block's Liberty carries the insertion of both clocks as its clock tree
+``hclk`` is not balanced to ``clk``. Its registers see a mean arrival of 182.4 ps at SS and 109.2 ps at FF, with
+6.5 ps and 11.1 ps of skew (S-F12). The block's Liberty carries the insertion of both clocks as its clock tree
 paths, so chip timing that reads it sees the same latency.
 
 
@@ -160,11 +162,12 @@ Every budget is a time at the block's pin, counted from the mean register arriva
      - 
 
 The streams' budgets were planned against the spine's legs of *Sicklebill-PRT bus plan*, Hop budgets (ingest
-skid to hash, return station 0 to egress). On the tiles' views S-F11 meets them at sign-off, by 2.5 ps of setup
-at SS (``in_tdata[264]``) and 2.7 ps of hold at FF (``in_tkeep[28]``), counted from the top's own mean register
-arrival. The flat analysis counts them from the mean of the whole block, which the tiles' registers pull later,
-and there the base strip's port registers are clocked some 50 ps early: setup misses by 39.2 ps on 902
-endpoints behind the stream and refill inputs, and hold by 11.7 ps at FF on 170 egress outputs.
+skid to hash, return station 0 to egress). On the tiles' views S-F12 meets them at sign-off, by 0.9 ps of
+setup at SS (``in_tdata[357]``) and 6.0 ps of hold at FF (``in_tkeep[28]``), counted from the top's own mean
+register arrival. The flat analysis counts them from the mean of the whole block, and on sign-off's extraction
+of both levels it meets them by 2.2 ps of setup at SS (``in_tdata[357]``) and 9.8 ps of hold at FF. On the
+flow's extraction, which the hand-off SPEF carries, the same layouts miss setup by 45.4 ps on 838 endpoints and
+hold by 18.9 ps at FF on 283.
 
 
 Resets
@@ -222,7 +225,7 @@ Its supply pins are the straps of its grid:
 The chip's grid must meet the M9 straps where the LEF gives them. Static IR drop is limited to 3% per rail from
 the block's pins, split as 1.5% in the tiles and 1.5% at the top, and the chip's drop down to the pins comes on
 top of that. The measured drops are 1.16% on ``VDD`` and 0.92% on ``VSS`` in the tile (T-F8), and 1.15% and 1.04%
-at the top with the tiles' grids merged and each tile's own power (S-F11).
+at the top with the tiles' grids merged and each tile's own power (S-F12).
 
 The analysis takes 3 mW for each ``fakeram_256x128`` and 1 mW for each other macro. A tile holds eight
 ``fakeram_256x128``, one ``fakeram7_256x32`` and two ``fakeregfile_32x46``, 27 mW, so the block's 88 macros
@@ -258,17 +261,16 @@ and 6 (``j >= 8``), then through its share of the spine flops to ``scan_out[j]``
 the two stages of the ``rst_n`` synchroniser.
 
 - The chains hold 7,915 to 7,987 flops, four tile chains of 1,776 flops each and the rest in the spine
-  (S-F11 with T-F8), so a load takes about 80 us at 100 MHz.
+  (S-F12 with T-F8), so a load takes about 80 us at 100 MHz.
 - Chains 2, 5, 7, 9, 11, 12, 14 and 15 return the complement of what was shifted in, because the ASAP7 scan flop
   has only an inverted output.
 - A chain that passes between ``clk`` and ``hclk`` registers does so through a lockup latch (32 in the spine, 125
   in each tile). Both clocks run at 100 MHz in shift, and the shift test of the routed top passes with ``hclk``
-  2.5 ns and 7.5 ns behind ``clk`` (``make top-scan-shift``, S-F11).
+  2.5 ns and 7.5 ns behind ``clk`` (``make top-scan-shift``, S-F12).
 
 Only the functional and shift modes are timed, so capture timing for ATPG is not part of this delivery. In shift
 mode a released ``rst_n`` raises the synchroniser's output directly, so its stages' clear has no removal check
-there. Flat shift timing of S-F11 meets setup and misses hold by 11.7 ps at FF on the egress outputs, as in
-the functional mode.
+there. Flat shift timing of S-F12 on sign-off's extraction meets setup by 198.4 ps and hold by 9.8 ps at FF.
 
 
 Spine trunks
@@ -323,7 +325,7 @@ summary of its reports into the run records.
    * - GDS
      - the tile, and the block with the tile's own layout merged in its eight places. The kit has no layout for
        the SRAM macros, so they stay empty cells. The merge reads the library cells of the kit's GDS and of the
-       tile's, so 259 of them hold each shape twice over the same geometry (S-F11).
+       tile's, so 259 of them hold each shape twice over the same geometry (S-F12).
    * - LEF
      - the block, 1,366 pins (1,364 signal and two supply) and the obstructions above; the tile, 172.8 x
        237.6 um with 1,171 signal pins on M4, its supply pins on M6, and M1 to M6 blocked
@@ -358,9 +360,10 @@ and ``rf_ready``. The models leave out the exceptions with ``-through`` or ``-to
 Not yet delivered
 =================
 
-- The block is not signed off as a whole. Each level passes the sign-off command (T-F8, S-F11), but the flat
-  timing across the levels misses setup by 39.2 ps at SS on 902 endpoints and hold by 11.7 ps at FF on 170
-  egress outputs, and the clock misses the insertion and skew limits, as given under Clocks.
+- The block is not signed off as a whole. Each level passes the sign-off command (T-F8, S-F12) and the flat
+  timing across the levels passes on sign-off's extraction, but the clock misses the insertion limit, as given
+  under Clocks.
 - The SPEF and Liberty of the hand-off come from the flow's own extraction. On it the top misses setup at SS by
-  34.9 ps on 705 endpoints (return station 0 to the egress register), where sign-off's extraction, on which the
-  top was repaired, meets it by 2.5 ps. Chip timing that reads these views sees the pessimistic figure.
+  32.9 ps on 713 endpoints (``rf_data[6]`` into the refill register), where sign-off's extraction, on which the
+  top was repaired, meets it by 0.9 ps, and the flat timing misses as given above. Which extraction is
+  nearer the silicon was not examined.

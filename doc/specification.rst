@@ -1267,6 +1267,43 @@ SRAMs in tiles 0 and 1, some 260 ps after their tile's pin, and the earliest are
 The fold brought the earliest sink from 565.5 ps (S-F9) to 541.3 ps at the slow corner, which widened the skew
 from 99.2 ps. Five attempts have missed the insertion, and both figures stay open misses.
 
+**As built in the fifth pass.** Until S-F11 the flat checks read the flow's own extraction, while both levels
+are signed off on the sign-off command's. The two differ by layer (sign-off gives M7 up to a sixth more
+capacitance and M6 less), and on sign-off's the feeds' taps of rows 1 and 2 came about 40 ps before those of the
+base strip and row 3. S-F12 pads every tile driver, register root and clock gate of the routed top on sign-off's
+extraction up to the latest tile driver (run record T-F8 and S-F12), and the flat checks read that extraction.
+In S-F12 with T-F8 (clean-checkout ``make signoff`` of commit 0bd7baa), on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - tile clock pins
+     - 418.1 to 431.0 ps
+     - 344.5 to 364.8 ps
+   * - ``clk`` insertion, latest and earliest sink
+     - 689.1 ps, 601.2 ps
+     - 537.9 ps, 462.8 ps
+   * - spine flops
+     - 619.8 to 654.3 ps
+     - 462.8 to 498.2 ps
+   * - tile flops, SRAM clock pins
+     - 601.2 to 668.8 ps, 625.3 to 689.1 ps
+     - 468.9 to 537.9 ps, 487.9 to 528.1 ps
+   * - ``clk`` skew, latest minus earliest
+     - 87.9 ps
+     - 75.1 ps
+   * - ``hclk`` skew
+     - 6.5 ps
+     - 11.1 ps
+
+The skew meets its 100 ps. The insertion misses its limit by 99.1 ps on this extraction (by 78.0 ps on the
+flow's, where S-F12 has 114.0 ps of skew). Padding only adds delay, so the latest sinks, the SRAM clock pins of
+tiles 6 and 7 some 258 ps after their tile's pin, stay where they were. Six attempts have missed the insertion,
+and it stays an open miss.
+
 
 Scan and clock gating
 =====================
@@ -1417,24 +1454,24 @@ which among them tolerates bursts aimed at one tile best.
    * - tile (``sb_tile``)
      - 39,012, of them 14,208 registers
      - 48,017 placed, 56,531 routed (T-F8)
-     - ``make size-report`` in the clean-checkout ``make signoff``, commit 043df7b
+     - ``make size-report`` in the clean-checkout ``make signoff``, commit 0bd7baa
    * - spine (``sicklebill`` without tiles)
      - 40,100, of them 13,547 registers
-     - 84,648 routed (S-F11)
+     - 85,003 routed (S-F12)
      - as the tile
    * - block (eight tiles and the spine)
      - 352,196
-     - 536,896 routed, with 88 macros
+     - 537,251 routed, with 88 macros
      - sum of the levels
 
-The routed block holds 1,678,242 standard cells in all, of which 1,141,346 are taps, tie cells and fill. At the
+The routed block holds 1,679,042 standard cells in all, of which 1,141,791 are taps, tie cells and fill. At the
 RTL freeze (commit d9fce72) the tile synthesised to 39,152 cells and the spine to 40,208.
 
 **Growth from synthesis to routing.** ``make size-report`` sorts the logic cells of each routed level against its
 synthesised netlist. A cell of the netlist is kept, resized or swapped for its scan twin by name, and every other
 cell was added by layout and falls in a class by the name that its step gives it. Repair buffers are those of
 setup, slew and capacitance repair, and each class is also counted by the unit that its cells drive. On the
-layouts of T-F8 and S-F11 (commit 043df7b):
+layouts of T-F8 and S-F12 (commit 0bd7baa):
 
 .. list-table::
    :header-rows: 1
@@ -1460,27 +1497,29 @@ layouts of T-F8 and S-F11 (commit 043df7b):
      - 17,520
      - 10,614
    * - spine
-     - 19,857
-     - 249
-     - 892
+     - 20,176
+     - 264
+     - 913
      - 1,325
      - 124
      - 22,473
      - 402
-     - 44,550
-     - 7,972
+     - 44,905
+     - 7,989
 
 The growth also counts 125 lockup latches in the tile and 32 in the spine. Repair buffers are the largest class
 at both levels. In the tile, 4,938 of them drive the pool: the write data and addresses of both pipes fan out to
 eight banks across the strip, and the pair selects' read data crosses it back. The next class is hold, 4,361
 buffers on the pool's inputs, whose SRAMs need about 50 ps of hold at every corner. In the spine the repair
-buffers sit on the two trunks (8,653 on the return stations' inputs and 7,889 on the broadcast stations'), since
+buffers sit on the two trunks (8,653 on the return stations' inputs and 7,888 on the broadcast stations'), since
 the router's repair, not the planned repeater stations, spaces the long wires up the spine. Spine hold comes
-next (19,857), and its cause is the clock: the spine's flops are clocked 541 to 625 ps after the ``clk`` port
-(S-F11), so every ingest input (6,701 buffers) and every station input fed from a row below must be delayed
-against a minimum input delay of 0 (see Clock tree). S-F10's ECO on sign-off's extraction added hold buffers
-there too. The layouts of T-F7 and S-F8 grew by 19,716 cells in the tile and 40,151 in the spine. The first pass (T-F6 and
-S-F7) grew by 15,462 cells in the tile and 46,657 in the spine.
+next (20,176), and its cause is the clock: the spine's flops are clocked 620 to 654 ps after the ``clk`` port
+(S-F12, sign-off's extraction), so every ingest input (6,568 buffers) and every station input fed from a row
+below must be delayed against a minimum input delay of 0 (see Clock tree). The ECO on sign-off's extraction adds
+hold buffers there too. Since S-F12 it also takes out hold buffers that the routed repair put on paths short of
+setup, where hold keeps twice its margin without them (162 in S-F12). S-F11 had 19,857 hold buffers in the
+spine. The layouts of T-F7 and S-F8 grew by 19,716 cells in the tile and 40,151 in the spine. The first pass
+(T-F6 and S-F7) grew by 15,462 cells in the tile and 46,657 in the spine.
 
 **RTL freeze.** The RTL is frozen at commit d9fce72. The last changes before it were the run rule for hot
 partitions (commit 75de4e8, for the hot run's stall after a flush) and the restart of a run after a gap (commit

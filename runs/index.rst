@@ -344,6 +344,15 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - 0
      - 414.7 x 1030.9 um
+   * - S-F12
+     - sicklebill
+     - clean-checkout make signoff (0bd7baa), clock ECO and hold-buffer trim on sign-off's extraction (T-F8 views)
+     - +0.9 (sign-off), +2.23 (flat, sign-off's extraction), -45.44 (flat, flow's)
+     - 0 (flat, sign-off's extraction)
+     - +6.0 (sign-off, FF), +9.76 (flat, FF)
+     - 0
+     - 0
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -361,3 +370,4 @@ Each run that decided something has a record of its own in this folder, titled b
 - T-O1 to T-O10, T-F7, S-F8 and S-F9, the outline at RTL freeze
 - T-F8 and S-F10, the tile's macro clocks and the top's ECO
 - T-F8 and S-F11, make signoff from a clean checkout
+- T-F8 and S-F12, the clock ECO on sign-off's extraction

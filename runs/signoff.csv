@@ -35,17 +35,17 @@ sicklebill,bench_tuples_per_cycle_partition_order,2.4153
 sicklebill,bench_tuples_per_cycle_spread,4
 sicklebill,bench_window_end_ns,5588.63
 sicklebill,bench_window_start_ns,2570.32
-sicklebill,cell_area_um2,10807.4
+sicklebill,cell_area_um2,10830.8
 sicklebill,core_area_um2,423067
 sicklebill,die_area_um2,427518
 sicklebill,excepted_endpoints,1498
 sicklebill,exceptions,18
-sicklebill,hold_slack_ns,0.002699
+sicklebill,hold_slack_ns,0.00599
 sicklebill,max_delays_ns,2.876
 sicklebill,outline_aspect,2.48568
 sicklebill,period_ns,0.888
-sicklebill,power_mw,636.524
-sicklebill,setup_slack_ns,0.002529
+sicklebill,power_mw,636.584
+sicklebill,setup_slack_ns,0.000863
 sicklebill,synth_cells,40100
 sicklebill,timed_endpoints,64977
-sicklebill,wire_length_um,1.86005e+06
+sicklebill,wire_length_um,1.85993e+06
