@@ -118,7 +118,8 @@ stays at 689.1 ps, 99.1 ps over the 590 ps limit on this extraction (664.5 ps on
 make signoff from a clean checkout
 ==================================
 
-``make signoff SIGNOFF_RECORD=--record`` ran on a fresh clone of commit 0bd7baa with an empty build folder. The
+``make signoff SIGNOFF_RECORD=--record`` ran on a fresh clone of commit 0bd7baa with an empty build folder and
+ended after 3 hours 31 minutes with exit 2, on the clock insertion alone. The
 clock ECO and the timing ECO gave the same lines as in the working copy above, and the flat checks the same
 figures. ``make handoff`` ran in the same clone beside the top's sign-off run and rebuilt every view
 (``runs/handoff_reports.txt``), and CI ran on another clone beside it too.

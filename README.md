@@ -24,15 +24,17 @@ misses its limit by 99 ps and the tile's global route still needs an overflow al
 
 `make signoff SIGNOFF_RECORD=--record` ran as one command from a clean checkout of commit 0bd7baa and gave
 the figures below (tile T-F8, top S-F12; the record is
-[runs/clock_f12_signoff_extraction.rst](runs/clock_f12_signoff_extraction.rst)). It gave SIGNOFF PASS at both levels; of the project's checks the clock insertion failed and the others passed. Later commits change
-only the README, the documents, the run records, the pending list, `runs/signoff.csv` and the hand-off excerpts.
+[runs/clock_f12_signoff_extraction.rst](runs/clock_f12_signoff_extraction.rst)). It gave SIGNOFF PASS at
+both levels. Of the project's checks the clock insertion failed and the others passed, so the make ended with
+exit 2 after 3 hours 31 minutes. Later commits change only the README, the documents, the run records, the
+pending list, `runs/signoff.csv` and the hand-off excerpts.
 
 | piece of work | state |
 |---|---|
 | specification, interface, integration notes, bus plan, review table | closed; review rows 6.1 to 6.6 cover the review of the first pass |
 | reference model, RTL of both levels, self-checking testbench | closed; all runs pass at both levels |
 | latency test, four-state reset test | closed, both pass in `make signoff` |
-| CI (`make ci`) | closed; passes on a clean checkout in 21 minutes |
+| CI (`make ci`) | closed; passes on a clean checkout in 21 minutes beside a sign-off run, 10 minutes alone |
 | layout of both levels on the outline set at RTL freeze | done (T-F8, S-F12); the top's global route ends at 0, the tile's 175 tracks over with an allowance of 200 |
 | sign-off of the tile | SIGNOFF PASS (T-F8) |
 | sign-off of the top | SIGNOFF PASS (S-F12) |
