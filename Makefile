@@ -77,17 +77,21 @@ signoff: tile-final tile-views top-final
 # Every view that chip integration takes, of both levels, gathered in build/handoff: GDS, LEF, the Liberty and
 # parasitics of each corner, the final netlists with their scan chains, the top's DEF and the SDC of both modes.
 # Then the worst paths of each level, mode and corner, and the flat timing and clock insertion across the levels.
-# The flow extracts once a level, and the kit's rules hold one corner, so each corner's SPEF is extracted again
-# from the final database in a session of its own. The target fails on a view that is missing or does not match
-# the ports, on a top GDS without the tile as drawn, and on a timing session that ends without its figures. Timing
-# misses are listed in the summaries and do not stop it.
+# Both levels are signed off, and the top is repaired, on the sign-off command's extraction, which differs from the
+# flow's by layer, so the parasitics handed off are sign-off's extraction of each final database, and the top's
+# Liberty is written again from them. The tile's Liberty is the one that the top was built and signed off with.
+# The target fails on a view that is missing or does not match the ports, on a top GDS without the tile as drawn,
+# and on a timing session that ends without its figures. Timing misses are listed in the summaries and do not
+# stop it.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 TILE_FINAL = $(TILE_ROUTE_RESULTS)
 TOP_FINAL = $(TOP_RESULTS)
-# The flat timing of the hand-off reads the parasitics handed off, the flow's, where make signoff reads sign-off's.
-HANDOFF_FLAT_SPEF = FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_TILE_SPEF=$(TILE_FINAL)/6_final.spef
+HANDOFF_PARASITICS = build/handoff_parasitics
+# The flat timing of the hand-off reads the parasitics handed off.
+HANDOFF_FLAT_SPEF = FLAT_TOP_PARASITICS=$(HANDOFF_PARASITICS)/sicklebill/parasitics \
+	FLAT_TILE_PARASITICS=$(HANDOFF_PARASITICS)/sb_tile/parasitics
 
 .PHONY: handoff handoff-excerpts
 handoff: tile-final tile-views top-final top-views
@@ -97,28 +101,43 @@ handoff: tile-final tile-views top-final top-views
 	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/sb_tile/sb_tile.v
 	cp $(TILE_FINAL)/scan_chains.txt $(HANDOFF)/sb_tile/sb_tile_scan_chains.txt
 	cp constraints/sb_tile.func.sdc constraints/sb_tile.shift.sdc $(HANDOFF)/sb_tile/
-	cp $(TOP_VIEWS)/sicklebill.lef $(TOP_VIEWS)/sicklebill_*.lib $(TOP_VIEWS)/sicklebill_*.spef $(HANDOFF)/sicklebill/
+	cp $(TOP_VIEWS)/sicklebill.lef $(HANDOFF)/sicklebill/
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/sicklebill/sicklebill.gds
 	cp $(TOP_FINAL)/6_final.def $(HANDOFF)/sicklebill/sicklebill.def
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/sicklebill/sicklebill.v
 	cp $(TOP_REPORTS)/scan_chains.txt $(HANDOFF)/sicklebill/sicklebill_scan_chains.txt
 	cp constraints/sicklebill.func.sdc constraints/sicklebill.shift.sdc $(HANDOFF)/sicklebill/
-	cp $(TOP_VIEWS)/check.txt $(HANDOFF)/sicklebill/views_check.txt
 	@# The kit's and macros' Liberty of each level and corner
 	@tile_slow='$(call tile_libs,SLOW)'; tile_typical='$(TILE_TYPICAL_LIBS)'; tile_fast='$(call tile_libs,FAST)'; \
 	top_slow='$(call top_orfs_value,SLOW_LIB_FILES)'; top_typical='$(TOP_TYPICAL_LIBS)'; \
 	top_fast='$(call top_orfs_value,FAST_LIB_FILES)'; export LC_ALL=C; \
-	grep '^\*D_NET' $(TILE_FINAL)/6_final.spef > $(HANDOFF)/sb_tile/flow_nets.txt; \
-	for corner in $(HANDOFF_CORNERS); do \
-		eval "libs=\$$tile_$$corner"; spef=$(HANDOFF)/sb_tile/sb_tile_$$corner.spef; \
-		$(call top_session,$(HANDOFF)/sb_tile/spef_$$corner,flow/top/views.tcl,VIEWS_CORNER=$$corner \
-			VIEWS_LIBS="$$libs" VIEWS_DB=$(TILE_FINAL)/6_final.odb VIEWS_RULES=$(call top_orfs_value,RCX_RULES) \
-			VIEWS_SPEF=$$spef); \
-		grep '^\*D_NET' $$spef | cmp -s - $(HANDOFF)/sb_tile/flow_nets.txt \
-			|| { echo "handoff: $$spef differs from $(TILE_FINAL)/6_final.spef"; exit 1; }; \
+	for level in sb_tile sicklebill; do \
+		rm -rf $(HANDOFF_PARASITICS)/$$level; mkdir -p $(HANDOFF_PARASITICS); \
+		$(SIGNOFF) run signoff/$$level.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(HANDOFF_PARASITICS)/$$level \
+			> $(HANDOFF_PARASITICS)/$$level.log 2>&1 \
+			|| { tail -20 $(HANDOFF_PARASITICS)/$$level.log; echo "handoff: sign-off's extraction of $$level failed"; exit 1; }; \
+		for corner in $(HANDOFF_CORNERS); do \
+			case $$corner in slow) spef=SS;; typical) spef=TT;; fast) spef=FF;; esac; \
+			test -s $(HANDOFF_PARASITICS)/$$level/parasitics/$$spef.spef \
+				|| { echo "handoff: sign-off wrote no $$spef parasitics for $$level"; exit 1; }; \
+			cp $(HANDOFF_PARASITICS)/$$level/parasitics/$$spef.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+		done; \
 	done; \
-	echo "handoff: tile parasitics of each corner equal the flow's on all $$(wc -l < $(HANDOFF)/sb_tile/flow_nets.txt) nets"; \
-	rm $(HANDOFF)/sb_tile/flow_nets.txt; \
+	for corner in $(HANDOFF_CORNERS); do \
+		eval "libs=\$$top_$$corner"; \
+		$(call top_session,$(HANDOFF_PARASITICS)/sicklebill_lib_$$corner,flow/top/views.tcl,VIEWS_CORNER=$$corner \
+			VIEWS_LIBS="$$libs" VIEWS_DB=$(TOP_FINAL)/6_final.odb VIEWS_SDC=constraints/sicklebill.flow.sdc \
+			VIEWS_SPEF_IN=$(HANDOFF)/sicklebill/sicklebill_$$corner.spef \
+			VIEWS_LIB=$(HANDOFF)/sicklebill/sicklebill_$$corner.lib); \
+		grep -q "^views: $$corner timing model written" $(HANDOFF_PARASITICS)/sicklebill_lib_$$corner.log \
+			|| { echo "handoff: no $$corner timing model of the top"; exit 1; }; \
+	done; \
+	rm -rf $(HANDOFF)/views_check; mkdir -p $(HANDOFF)/views_check; \
+	ln -s $(abspath $(HANDOFF))/sicklebill/sicklebill.lef $(abspath $(HANDOFF))/sicklebill/sicklebill_*.lib \
+		$(abspath $(HANDOFF))/sicklebill/sicklebill_*.spef $(HANDOFF)/views_check/; \
+	{ $(call top_views_check,$(HANDOFF)/views_check,$(TOP_FINAL)/6_final.def,$(HANDOFF_PARASITICS)/sicklebill/parasitics/SS.spef); } \
+		> $(HANDOFF)/sicklebill/views_check.txt || { cat $(HANDOFF)/sicklebill/views_check.txt; exit 1; }; \
+	cat $(HANDOFF)/sicklebill/views_check.txt; rm -rf $(HANDOFF)/views_check; \
 	for level in sb_tile sicklebill; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		if [ $$level = sb_tile ]; then eval "libs=\$$tile_$$corner"; db=$(TILE_FINAL)/6_final.odb; \
 		else eval "libs=\$$top_$$corner"; db=$(TOP_FINAL)/6_final.odb; fi; \

@@ -78,8 +78,8 @@ arrival, counted from the shared root: the chip's delay from the root to the blo
 below, within the block's skew. The figures below are from the flat analysis of the
 routed top with its eight routed tiles (``make clock-insertion`` and ``make flat-timing``) on sign-off's
 extraction of each level. The limits are 590 ps of insertion and 100 ps of skew at SS, and S-F12 meets the skew
-and misses the insertion. The first two columns are the run that is handed off. On the flow's extraction, which
-the hand-off SPEF carries, the same layouts give 668.0 ps of insertion and 114.0 ps of skew at SS.
+and misses the insertion. The first two columns are the run that is handed off, and the hand-off SPEF is this
+extraction. On the flow's own extraction the same layouts give 668.0 ps of insertion and 114.0 ps of skew at SS.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +165,8 @@ The streams' budgets were planned against the spine's legs of *Sicklebill-PRT bu
 skid to hash, return station 0 to egress). On the tiles' views S-F12 meets them at sign-off, by 0.9 ps of
 setup at SS (``in_tdata[357]``) and 6.0 ps of hold at FF (``in_tkeep[28]``), counted from the top's own mean
 register arrival. The flat analysis counts them from the mean of the whole block, and on sign-off's extraction
-of both levels it meets them by 2.2 ps of setup at SS (``in_tdata[357]``) and 9.8 ps of hold at FF. On the
-flow's extraction, which the hand-off SPEF carries, the same layouts miss setup by 45.4 ps on 838 endpoints and
+of both levels, which the hand-off SPEF carries, it meets them by 2.2 ps of setup at SS (``in_tdata[357]``) and
+9.8 ps of hold at FF. On the flow's own extraction the same layouts miss setup by 45.4 ps on 838 endpoints and
 hold by 18.9 ps at FF on 283.
 
 
@@ -331,7 +331,9 @@ summary of its reports into the run records.
        237.6 um with 1,171 signal pins on M4, its supply pins on M6, and M1 to M6 blocked
    * - Liberty
      - a timing model per corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C) of each level, each written in
-       a session of its own from the routed database and that corner's parasitics. The block's has 686 inputs and
+       a session of its own from the routed database and that corner's parasitics. The block's is written from
+       the SPEF handed off. The tile's is the one that the top was built and signed off with, and rests on the
+       flow's own extraction of the tile. The block's has 686 inputs and
        678 outputs, setup and hold checks on 649 inputs, clock to output on 676 outputs, and the clock tree paths
        of ``clk`` and ``hclk``. The 35 AHB-Lite inputs that the slave leaves unread have no arc, nor do the
        constant ``ahb_hreadyout`` and ``ahb_hresp``. The tile's models, and the block's through them, rest on the
@@ -340,8 +342,9 @@ summary of its reports into the run records.
      - the routed gate netlists of the tile and the block with the scan chains stitched, and each level's chain
        record
    * - SPEF
-     - the extracted parasitics of each level at each corner. The kit's extraction rules hold one corner, so the
-       three files are one extraction, equal on every net to the flow's own.
+     - the parasitics of each level at each corner, as the sign-off command extracts the final database, on
+       which each level is signed off. The kit's extraction rules hold one corner, so the three files are one
+       extraction.
    * - DEF
      - the routed block
    * - SDC
@@ -363,7 +366,9 @@ Not yet delivered
 - The block is not signed off as a whole. Each level passes the sign-off command (T-F8, S-F12) and the flat
   timing across the levels passes on sign-off's extraction, but the clock misses the insertion limit, as given
   under Clocks.
-- The SPEF and Liberty of the hand-off come from the flow's own extraction. On it the top misses setup at SS by
-  32.9 ps on 713 endpoints (``rf_data[6]`` into the refill register), where sign-off's extraction, on which the
-  top was repaired, meets it by 0.9 ps, and the flat timing misses as given above. Which extraction is
-  nearer the silicon was not examined.
+- The flow's own extraction and the sign-off command's differ by layer (the flow's gives M7 less capacitance
+  and M6 more). The hand-off carries sign-off's, on which both levels are signed off and the top was repaired,
+  and on it the hand-off's timing of the top meets setup at SS by 4.3 ps and hold at FF by 5.9 ps. On the
+  flow's extraction the top misses setup at SS by 32.9 ps on 713 endpoints (``rf_data[6]`` into the refill
+  register), and the flat timing misses as given above. Which extraction is nearer the silicon was not
+  examined, and the tile's Liberty rests on the flow's.

@@ -1,4 +1,8 @@
-foreach name {VIEWS_LIBS VIEWS_DB VIEWS_RULES VIEWS_SPEF VIEWS_CORNER} {
+set required {VIEWS_LIBS VIEWS_DB VIEWS_CORNER}
+if {![info exists ::env(VIEWS_SPEF_IN)]} {
+  lappend required VIEWS_RULES VIEWS_SPEF
+}
+foreach name $required {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "views: $name is not set"
     exit 1
@@ -13,11 +17,17 @@ read_db $::env(VIEWS_DB)
 
 # PARASITICS
 # The kit's extraction rules hold one process corner, so every corner's file comes from the same model. Each is
-# still extracted in its own session from the routed database, and timed from what was written.
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $::env(VIEWS_SPEF)
-read_spef $::env(VIEWS_SPEF)
-puts "views: $corner parasitics written to $::env(VIEWS_SPEF)"
+# still extracted in its own session from the routed database, and timed from what was written. The hand-off
+# gives a SPEF of its own instead (VIEWS_SPEF_IN), which is read as it stands.
+if {[info exists ::env(VIEWS_SPEF_IN)]} {
+  read_spef $::env(VIEWS_SPEF_IN)
+  puts "views: $corner parasitics read from $::env(VIEWS_SPEF_IN)"
+} else {
+  extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+  write_spef $::env(VIEWS_SPEF)
+  read_spef $::env(VIEWS_SPEF)
+  puts "views: $corner parasitics written to $::env(VIEWS_SPEF)"
+}
 
 # CONSTRAINTS
 # The layout's constraints leave scan_en and test_mode free, so the model holds the arcs of both modes. A driving
