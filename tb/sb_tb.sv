@@ -57,6 +57,7 @@ module sb_tb;
   localparam int ERROR_LIMIT = 12;
   localparam int NO_PROGRESS_LIMIT = 8000;
   localparam int SWEEP_CYCLES = 32;
+  localparam int SYNC_STAGES = 2;
   localparam int STOP_CYCLES_PER_PAGE = 4;
   localparam int STOP_MARGIN_CYCLES = 256;
 
@@ -238,6 +239,7 @@ module sb_tb;
   bit stall_slack = 1'b0;
   int first_in_ready_edge = 0;
   int first_rf_ready_edge = 0;
+  int bypassed_edges = 0;  // synchroniser edges that the last release skipped in test mode
   longint last_refill_cycle = 0;
 
   // SCOREBOARD
@@ -799,6 +801,9 @@ module sb_tb;
   always @(negedge clk)
     cycle++;
 
+  always @(posedge rst_n)
+    bypassed_edges = test_mode ? SYNC_STAGES : 0;
+
   always @(posedge clk) begin : reset_monitor
     if (!rst_n) begin
       low_edges++;
@@ -810,7 +815,7 @@ module sb_tb;
         stall_slack = 1'b1;
       low_edges = 0;
       high_edges++;
-      if (high_edges >= 3)
+      if (high_edges >= 3 - bypassed_edges)
         core_up = 1'b1;
     end
 
@@ -827,9 +832,9 @@ module sb_tb;
       reset_seen = 1'b1;
       clear_core_state();
     end
-    if (reset_seen && rst_n && high_edges <= SWEEP_CYCLES + 1 && in_tready !== 1'b0)
+    if (reset_seen && rst_n && high_edges <= SWEEP_CYCLES + 1 - bypassed_edges && in_tready !== 1'b0)
       fail($sformatf("in_tready %b %0d edges after core reset release, before the tables can be swept", in_tready, high_edges));
-    if (reset_seen && rst_n && high_edges <= 3 && rf_ready !== 1'b0)
+    if (reset_seen && rst_n && high_edges <= 3 - bypassed_edges && rf_ready !== 1'b0)
       fail($sformatf("rf_ready %b %0d edges after core reset release", rf_ready, high_edges));
     if (rst_n && in_tready === 1'b1 && first_in_ready_edge == 0)
       first_in_ready_edge = high_edges;
@@ -2041,7 +2046,9 @@ module sb_tb;
              page_wait_partition, page_wait_pages);
   endtask
 
-  task automatic core_reset_in_traffic(bit hold_egress);
+  // With in_test_mode set, test_mode rises with the fall of rst_n and stays high until the core has left reset.
+  // It holds every clock gate open, so no refill word may be taken meanwhile, and in_tready is low throughout.
+  task automatic core_reset_in_traffic(bit hold_egress, bit in_test_mode);
     logic [31:0] data;
     longint value;
     wait_cycles(1000);
@@ -2050,12 +2057,18 @@ module sb_tb;
       wait_cycles(300);
     end
 
-    // Snapshot pending, then a transfer on every port as rst_n falls.
+    // Snapshot pending, then a transfer on every port as rst_n falls, refill aside in test mode.
     ahb_write(ADDR_CTRL, CTRL_ENABLE | CTRL_SNAPSHOT);
-    while (!offering || !refill_offering)
-      @(posedge clk);
+    if (in_test_mode) begin
+      refill_mode = REFILL_OFF;
+      while (!offering || refill_offering)
+        @(posedge clk);
+    end else
+      while (!offering || !refill_offering)
+        @(posedge clk);
     ahb_address(1'b1, 2'b10, 1'b0, 3'b010, ADDR_TUPLES_IN);
     #(0.3 * hclk_period_ns);
+    test_mode = in_test_mode;
     rst_n = 1'b0;
     ahb_data(32'h0, data);
     egress_mode = EGRESS_READY;
@@ -2086,18 +2099,31 @@ module sb_tb;
     while (low_edges < 40)
       @(posedge clk);
 
-    // Release, with a transfer waiting on every port.
+    // Release, with a transfer waiting on every port, refill aside in test mode. In test mode the release is not
+    // synchronised, so it is kept well away from a clk edge.
     #(0.41 * clk_period_ns);
     rst_n = 1'b1;
     ahb_access(1'b0, ADDR_STATUS, 32'h0, data);
-    if (!offering || !refill_offering)
+    if (!offering || (!refill_offering && !in_test_mode))
       fail("testbench offered no beat or refill word at reset release");
+
+    // Back to functional mode long before the sweep ends. The synchroniser stages must be set by then, or the
+    // fall of test_mode would take the core back into reset.
+    if (in_test_mode) begin
+      while (high_edges < 12)
+        @(posedge clk);
+      #(0.41 * clk_period_ns);
+      test_mode = 1'b0;
+      refill_mode = REFILL_ON;
+    end
     while (high_edges < 52)
       @(posedge clk);
-    if (first_rf_ready_edge == 0 || first_rf_ready_edge > 6)
-      fail($sformatf("rf_ready first high %0d edges after core reset release, expected by the sixth", first_rf_ready_edge));
-    if (first_in_ready_edge == 0 || first_in_ready_edge > 49)
-      fail($sformatf("in_tready first high %0d edges after core reset release, expected within 48 cycles", first_in_ready_edge));
+    if (first_rf_ready_edge == 0 || first_rf_ready_edge > 6 - bypassed_edges)
+      fail($sformatf("rf_ready first high %0d edges after core reset release, expected by edge %0d", first_rf_ready_edge,
+                     6 - bypassed_edges));
+    if (first_in_ready_edge == 0 || first_in_ready_edge > 49 - bypassed_edges)
+      fail($sformatf("in_tready first high %0d edges after core reset release, expected by edge %0d", first_in_ready_edge,
+                     49 - bypassed_edges));
     wait_status(STATUS_CORE_READY, 1'b1, 200, "core_ready after core reset");
     if (hold_egress)
       egress_mode = EGRESS_READY;
@@ -2107,8 +2133,9 @@ module sb_tb;
     bring_up(1'b1);
     refill_mode = REFILL_ON;
     background_beats(3000, 100, 5, 0, 0);
-    core_reset_in_traffic(1'b0);
-    core_reset_in_traffic(1'b1);
+    core_reset_in_traffic(1'b0, 1'b0);
+    core_reset_in_traffic(1'b1, 1'b0);
+    core_reset_in_traffic(1'b0, 1'b1);
     wait_background();
     finish_run(1'b1);
   endtask
