@@ -31,6 +31,43 @@ bench-top:
 bench-tile:
 	$(SIGNOFF) run signoff/sb_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench_tile
 
+# TAIL TABLE READ PROOF
+# The sign-off mutant check leaves alive a tail table whose read enable is held high. A miter of a tail pipe
+# against a copy with that mutant proves by induction, from any state that both copies start in, that the pipe's
+# strobes stay equal and each field equal while its strobe is high. tail-read-proof-fault holds the copy's read
+# enable low instead, which the proof must refuse.
+TAIL_READ_BUILD = build/tests/tail_read
+TAIL_READ_SOURCES = rtl/sb_pkg.sv rtl/sb_clock_gate.sv rtl/sb_tail_ram.sv rtl/sb_tail_pipe.sv \
+	models/fakeregfile_32x46.v tests/models/ICGx1_ASAP7_75t_R.v tests/tail_read_miter.sv tests/tail_read.sby
+TAIL_READ_SECONDS ?= 1800
+
+# $(1): folder, $(2): the read enable of the copy
+define tail_read_copy
+rm -rf $(1) && mkdir -p $(1) && cp $(TAIL_READ_SOURCES) $(1)/ && \
+sed -e 's/^module sb_tail_pipe/module sb_tail_pipe_mutant/' -e 's/sb_tail_ram u_table/sb_tail_ram_mutant u_table/' \
+	rtl/sb_tail_pipe.sv > $(1)/sb_tail_pipe_mutant.sv && \
+sed -e 's/^module sb_tail_ram/module sb_tail_ram_mutant/' -e "s/(read_enable)/($(2))/" \
+	rtl/sb_tail_ram.sv > $(1)/sb_tail_ram_mutant.sv && \
+grep -q "($(2))" $(1)/sb_tail_ram_mutant.sv && grep -q 'sb_tail_ram_mutant u_table' $(1)/sb_tail_pipe_mutant.sv
+endef
+
+.PHONY: tail-read-proof tail-read-proof-fault
+tail-read-proof:
+	@$(call tail_read_copy,$(TAIL_READ_BUILD),1'b1) || { echo "tail-read-proof: the mutant copy could not be made"; exit 1; }
+	@cd $(TAIL_READ_BUILD) && status=0; timeout $(TAIL_READ_SECONDS) sby -f tail_read.sby > sby.log 2>&1 || status=$$?; \
+	grep 'summary:' sby.log | tail -4; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' sby.log; then \
+		echo "tail-read-proof: no proof (exit $$status), see $(TAIL_READ_BUILD)/sby.log"; exit 1; fi
+	@echo "tail-read-proof: the mutant is equal to the design at every strobe"
+
+tail-read-proof-fault:
+	@$(call tail_read_copy,$(TAIL_READ_BUILD)_fault,1'b0) || { echo "tail-read-proof-fault: the fault copy could not be made"; exit 1; }
+	@cd $(TAIL_READ_BUILD)_fault && status=0; timeout $(TAIL_READ_SECONDS) sby -f tail_read.sby > sby.log 2>&1 || status=$$?; \
+	grep 'summary:' sby.log | tail -4; \
+	if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL, rc=2)' sby.log; then \
+		echo "tail-read-proof-fault: the proof did not refuse a read enable held low (exit $$status)"; exit 1; fi
+	@echo "tail-read-proof-fault: a read enable held low is refused as expected"
+
 # EARLY SIGN-OFF
 # The top is judged on its synthesised netlist, since CI places only the tile. CI synthesises the top against the
 # placed tile's views (TOP_VIEWS=views_placed), so that no routing is needed; make signoff uses the routed ones.
