@@ -98,7 +98,8 @@ $(TOP_RESULTS)/4_cts.def: $(TOP_RESULTS)/3_6_place_repair_timing.def $(TOP_STAMP
 # Global route with repair, detailed route and filler cells. Detailed routing starts only if the global route, as
 # its last update after repair left it, is within the derated capacity (TOP_OVERFLOW_LIMIT, 0). The router writes
 # a report only when something overflows, so the old ones go first, and the newest one counts; an update that
-# clears the overflow writes none, which leaves the earlier report to count.
+# clears the overflow writes none, which leaves the earlier report to count. With no report the log's own figures
+# count (top_grt_overflow).
 # The routed database is then repaired on its extracted parasitics (routed_repair.tcl), which keeps the one before
 # as 5_route_unrepaired.odb. The constraints are read again there, on the routed wires. Last, the ECO (eco.tcl)
 # times the repaired database on sign-off's own extraction of it, repairs what misses there and routes the touched
@@ -112,10 +113,7 @@ top-route: $(TOP_RESULTS)/5_route.def
 $(TOP_RESULTS)/5_route.def: $(TOP_RESULTS)/4_cts.def $(TOP_STAMPS)/route.md5
 	rm -f $(TOP_CONGESTION)
 	$(TOP_ORFS) do-5_1_grt
-	@report=$$(ls -t $(TOP_CONGESTION) 2>/dev/null | head -1); \
-	  overflow=$$( [ -z "$$report" ] || sed -n 's/.*congestion:\([0-9]*\).*/\1/p' $$report | awk '{total += $$1} END {print total + 0}'); \
-	  echo "top-route: global route overflow $${overflow:-0} ($${report:-no report}), limit $(TOP_OVERFLOW_LIMIT)"; \
-	  [ "$${overflow:-0}" -le $(TOP_OVERFLOW_LIMIT) ]
+	@$(call top_grt_overflow,$(TOP_WORK)/logs/asap7/sicklebill/base/5_1_grt.log,$(TOP_CONGESTION))
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unrepaired.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath tools/routed_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
@@ -156,6 +154,20 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.def $(TOP_STAMPS)/final.md5
 	rm -f $@
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_ORFS) do-gds
+
+# The overflow that the global route ended with: the newest congestion report's sum, or without a report the log's
+# last GRT-9010 figure, or else its final congestion table. A log with none of them fails. $(1): log, $(2): reports
+top_grt_overflow = report=$$(ls -t $(2) 2>/dev/null | head -1); log=$(1); \
+  if [ -n "$$report" ]; then \
+    overflow=$$(sed -n 's/.*congestion:\([0-9]*\).*/\1/p' $$report | awk '{total += $$1} END {print total + 0}'); source=$$report; \
+  else \
+    overflow=$$(sed -n 's/.*GRT-9010.* by \([0-9]*\) tracks.*/\1/p' $$log 2>/dev/null | tail -1); source="$$log, GRT-9010"; \
+    [ -n "$$overflow" ] || { overflow=$$(sed -n '/Final congestion report/,/^Total/p' $$log 2>/dev/null \
+      | awk '$$1 == "Total" {print $$NF}' | tail -1); source="$$log, final congestion report"; }; \
+  fi; \
+  if [ -z "$$overflow" ]; then echo "top-route: no overflow figure in $$log and no congestion report"; exit 1; fi; \
+  echo "top-route: global route overflow $$overflow ($$source), limit $(TOP_OVERFLOW_LIMIT)"; \
+  [ "$$overflow" -le $(TOP_OVERFLOW_LIMIT) ]
 
 # GLOBAL ROUTE TRIAL
 # The placed top is routed globally on its layers with the platform's derating. The database, DEF, guides, the
