@@ -22,31 +22,36 @@ The block is **not signed off**. Each level gives SIGNOFF PASS on its own (tile 
 timing across both levels passes on sign-off's extraction and the skew meets its limit, but the clock insertion
 misses its limit by 99 ps and the tile's global route still needs an overflow allowance.
 
-`make signoff SIGNOFF_RECORD=--record` ran as one command from a clean checkout of commit 0bd7baa and gave
+`make signoff SIGNOFF_RECORD=--record` ran as one command from a clean checkout of commit 405f1f9 and gave
 the figures below (tile T-F8, top S-F12; the record is
-[runs/clock_f12_signoff_extraction.rst](runs/clock_f12_signoff_extraction.rst)). It gave SIGNOFF PASS at
+[runs/signoff_f12_final_commit.rst](runs/signoff_f12_final_commit.rst)). It gave SIGNOFF PASS at
 both levels. Of the project's checks the clock insertion failed and the others passed, so the make ended with
-exit 2 after 3 hours 31 minutes. Later commits change only the README, the documents, the run records, the
-pending list, `runs/signoff.csv` and the hand-off excerpts.
+exit 2 after 3 hours 33 minutes. The layouts are those of commit 0bd7baa, rebuilt to the same figures. Later commits add
+the tail table proof (`make tail-read-proof`, which `make signoff` does not run), make the top's route target
+read the global route's overflow from its log where the router writes no report (0 on this layout, as before),
+and change the README, the documents, the run records, the pending list, `runs/signoff.csv` and the hand-off
+excerpts.
 
 | piece of work | state |
 |---|---|
 | specification, interface, integration notes, bus plan, review table | closed; review rows 6.1 to 6.6 cover the review of the first pass |
 | reference model, RTL of both levels, self-checking testbench | closed; all runs pass at both levels |
 | latency test, four-state reset test | closed, both pass in `make signoff` |
-| CI (`make ci`) | closed; passes on a clean checkout in 21 minutes beside a sign-off run, 10 minutes alone |
+| CI (`make ci`) | closed; passes on a clean checkout in 18 minutes beside a sign-off run, 10 minutes alone |
 | layout of both levels on the outline set at RTL freeze | done (T-F8, S-F12); the top's global route ends at 0, the tile's 175 tracks over with an allowance of 200 |
 | sign-off of the tile | SIGNOFF PASS (T-F8) |
 | sign-off of the top | SIGNOFF PASS (S-F12) |
 | flat timing across both levels | pass on sign-off's extraction (S-F12); fails on the flow's own (see Open items) |
 | clock insertion and skew across both levels | skew 87.9 ps passes; insertion 689.1 ps fails against 590 ps |
 | size report, scan shift of both routed levels | pass |
-| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit 0bd7baa (S-F12, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
-| release | release 1.0 (tag `v1.0`, S-F11) is superseded by S-F12; neither is signed off |
+| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit 405f1f9 (S-F12, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
+| release | release 1.1 (tag `v1.1`, S-F12 with T-F8) supersedes release 1.0 (`v1.0`, S-F11); neither is signed off |
 
-Release 1.0 is tag `v1.0` on the layouts of commit 043df7b (S-F11 with T-F8). S-F12 changes only the top's
-routed database, by the clock ECO and the timing ECO's hold-buffer trim, and the extraction that the flat checks
-read. `signoff run --release` was not run, because the misses below stand.
+Release 1.1 is tag `v1.1` on the final commit, whose layouts are S-F12 with T-F8; release 1.0 is tag `v1.0` on
+the layouts of commit 043df7b (S-F11 with T-F8). S-F12 changes only the top's routed database, by the clock ECO
+and the timing ECO's hold-buffer trim, and the extraction that the flat checks read. `signoff run --release`
+gave SIGNOFF PASS at the tile on T-F8 (commit 50d87a6, whose bench lacks the test-mode reset of commit 405f1f9);
+it was not run at the top, and the misses below stand.
 
 ## Open items
 
@@ -62,13 +67,17 @@ The misses stand in `signoff/pending` with their figures and causes.
   the top's ECOs repair. On the flow's own extraction the same layouts miss flat setup by 45.4 ps at SS (838
   endpoints) and hold by 18.9 ps at FF (283 endpoints), with 114.0 ps of skew. The two extractions differ by layer
   (the flow's gives M7 less capacitance and M6 more), and which is nearer the silicon was not examined. The
-  hand-off SPEF and the top's Liberty are the flow's, and on them the top misses setup at SS by 32.9 ps (713
-  endpoints, `rf_data[6]` into `u_refill.word_q[6]`).
+  hand-off now carries sign-off's extraction and the top's Liberty written from it, on which the top meets
+  setup at SS by 4.3 ps; on the flow's the top missed it by 32.9 ps (713 endpoints, `rf_data[6]` into
+  `u_refill.word_q[6]`). The tile's Liberty, with which the top was built and signed off, rests on the flow's.
 - The tile's global route after the clock tree ends 175 tracks over the derated capacity (T-F8), all at the
   strip's lower edge in front of bank 0; ten floorplan trials brought the frozen RTL to 73 (T-O7). The route
   target allows 200, and the detailed router leaves no violation. The top's global route ends at 0 and has no
   allowance.
 - The top's crossing entry for `scan_in` is taken on its reason; the crossing check does not verify it.
+- Three mutants survive at the tile, all in the drain (the level 1 constant for two slots, and the hold term of
+  the closed run in pipe 0). No run or proof catches them; why they change nothing at the ports is argued in
+  [tests/README.rst](tests/README.rst) and was probed with a digest of the ports, not proved.
 - Keys sent in partition order (16 beats in a row to one tile) give 2.4153 tuples a cycle at `INTAKE_DEPTH` 8;
   the requirement bounds only this burst tolerance by the intake depth.
 - The block has 537,251 logic cells as routed (8 x 56,531 + 85,003 in S-F12 with T-F8, besides taps and fill)
@@ -78,7 +87,7 @@ The misses stand in `signoff/pending` with their figures and causes.
 ## Targets against measured results
 
 Slack is at the slow corner with 5% OCV and 30 ps setup uncertainty and rests on typical-only SRAM views, so
-it is an estimate. Every figure is from the clean-checkout `make signoff` of commit 0bd7baa (T-F8, S-F12)
+it is an estimate. Every figure is from the clean-checkout `make signoff` of commit 405f1f9 (T-F8, S-F12)
 unless the row names another run. The flat figures and the clock are on the sign-off command's extraction of
 each level.
 
@@ -96,7 +105,7 @@ each level.
 | a tile at two tuples a cycle | 2 | 2.0171 (partitions in turn), 1.865 (random beats, floor 1.80) | bench `tile` |
 | one partition every cycle | 1 tuple a cycle | 1.0000 alone and in every long mixed window, 0 stall cycles | bench `hot`, `hot_order` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.7% and 99.2% | T-F8, S-F12 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 20 of 20; top 28 of 30, 20 of 20 | T-F8, S-F12 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 20 of 20; top 29 of 30, 20 of 20; the top's survivor proved equal at the pipe's strobes (`make tail-read-proof`) | T-F8, S-F12 sign-off |
 | static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile 1.16% / 0.92%, top with the tiles' grids 1.15% / 1.04% (VDD / VSS) | T-F8, S-F12 sign-off |
 | DRC, LVS | clean | tile and top pass, the top's GDS with the tiles' layout merged (0 violations) | T-F8, S-F12 sign-off |
 | tile utilisation | 52% at the outline | 52.06% after placement | T-F8 (`make size-report`) |
@@ -128,6 +137,7 @@ The run table and the record of each run are in [runs/index.rst](runs/index.rst)
 The project needs the `signoff` command, which is its sign-off, and the synthesis, layout, simulation
 and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions, together
 with OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Verilator and Python 3 with docutils.
+`make tail-read-proof` also needs SymbiYosys (`sby`) with Yosys, its `read_slang` front end and Yices.
 `make pictures` also needs ImageMagick's `convert`; it redraws the pictures in `doc/images` from the
 placed layouts.
 
@@ -141,21 +151,24 @@ lock,design,bench,mutants,coverage`; the tile's flow through placement, held to 
 with its synthesised and placed netlists proved equal to the RTL (and a one-gate fault that must be found
 unequal) and the shift test of its stitched chains; and `signoff run --early` on the placed tile and on the top's
 netlist, synthesised against the placed tile's views. Then the latency and four-state reset tests run with their
-faults. `.ci/run` installs what it needs and calls it.
+faults. `.ci/run` installs what it needs and calls it. `make tail-read-proof` and its fault run, outside CI
+(about 9 minutes), prove the top's surviving mutant equal to the design at the tail pipe's strobes.
 
-`.ci/run` passed on a clean checkout of commit 0bd7baa with an empty home folder in 1,247 seconds (21 minutes)
-on 15 cores, while the top's sign-off ran beside it; alone it took 586 seconds (10 minutes) on commit 632b1f5
-(release 1.0), against 39 minutes when CI still routed the tile (commit 353aa76). The later commits change the
-documents and run records.
+`.ci/run` passed on a clean checkout of commit 405f1f9 with an empty home folder in 1,085 seconds (18 minutes)
+on 15 cores, while the tile's sign-off and the clean-checkout `make signoff` ran beside it; alone it took 586
+seconds (10 minutes) on commit 632b1f5 (release 1.0), against 39 minutes when CI still routed the tile (commit
+353aa76). The later commits add the tail table proof, which CI does not run, and change the documents and run
+records.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
 14 cores each) and then the project's checks across the levels: flat timing, clock insertion, size, the scan
 shift tests of the routed levels, latency and four-state reset. The flat checks read the parasitics that the
 sign-off runs extract, so they run after them. `SIGNOFF_RECORD=--record` records the figures in
-`runs/signoff.csv`. From a clean checkout of commit 0bd7baa the layouts of both levels took 27 minutes on
-15 cores, the tile's sign-off 43 and the top's 127, most of it the DRC of the merged GDS; `make handoff`,
-CI and the project's checks ran beside the sign-off runs and slowed them. On commit c9fbcc6, alone, the whole
-command took 1 hour 52 minutes.
+`runs/signoff.csv`. From a clean checkout of commit 405f1f9 the layouts of both levels took 45 minutes on
+15 cores, with a release run of the tile's sign-off beside them, the tile's sign-off 45 minutes with CI beside
+it, the top's 115, most of it the DRC of the merged GDS (1 hour 55 minutes), and the project's checks 7. On
+commit 0bd7baa the layouts took 27 minutes. On commit c9fbcc6, alone, the whole command took 1 hour 52
+minutes.
 
 `make handoff` gathers every view that chip integration takes in `build/handoff`: the GDS of both levels (the
 top's with the tiles' own layout merged), the LEF of both levels, their Liberty at the slow, typical and fast
