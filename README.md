@@ -47,8 +47,8 @@ excerpts.
 | hand-off views (`make handoff`) | built for both levels in the clean checkout of commit 405f1f9 (S-F12, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
 | release | release 1.1 (tag `v1.1`, S-F12 with T-F8) supersedes release 1.0 (`v1.0`, S-F11); neither is signed off |
 
-Release 1.1 is tag `v1.1` on the final commit, whose layouts are S-F12 with T-F8; release 1.0 is tag `v1.0` on
-the layouts of commit 043df7b (S-F11 with T-F8). S-F12 changes only the top's routed database, by the clock ECO
+Release 1.1 is tag `v1.1` on commit b71d65a, whose layouts are S-F12 with T-F8; release 1.0 is tag `v1.0` on
+commit 632b1f5, with the layouts of commit 043df7b (S-F11 with T-F8). S-F12 changes only the top's routed database, by the clock ECO
 and the timing ECO's hold-buffer trim, and the extraction that the flat checks read. `signoff run --release`
 gave SIGNOFF PASS at the tile on T-F8 (commit 50d87a6, whose bench lacks the test-mode reset of commit 405f1f9);
 it was not run at the top, and the misses below stand.
