@@ -68,6 +68,76 @@ tail-read-proof-fault:
 		echo "tail-read-proof-fault: the proof did not refuse a read enable held low (exit $$status)"; exit 1; fi
 	@echo "tail-read-proof-fault: a read enable held low is refused as expected"
 
+# DRAIN ORDER PROOFS
+# The sign-off mutant check leaves alive two drain mutants at the tile level: level 1 of the drain order taking
+# pressure 0 for one slot, and a closed run in pipe 0 that does not hold its mark. Each miter follows one mutant's
+# differing register on the drain's own state and proves by induction, from the first reset on, that the mutant
+# loads the same pages and keeps the same state and outputs. The miters take as assumptions the properties of the
+# tail pipes, the pool and the drain's reads that drain_inputs.sby proves. drain-order-proof-fault runs every
+# proof on a copy with a real fault, which it must refuse.
+DRAIN_ORDER_BUILD = build/tests/drain_order
+DRAIN_ORDER_SOURCES = rtl/sb_pkg.sv rtl/sb_clock_gate.sv rtl/sb_tail_ram.sv rtl/sb_tail_pipe.sv rtl/sb_bank_port.sv \
+	rtl/sb_pool_bank.sv rtl/sb_pool.sv rtl/sb_drain.sv models/fakeregfile_32x46.v models/fakeram_256x128.v \
+	tests/models/ICGx1_ASAP7_75t_R.v tests/drain_step.v tests/drain_inputs.sv tests/drain_inputs.sby \
+	tests/drain_run_miter.sv tests/drain_run.sby tests/drain_level_miter.sv tests/drain_level.sby
+DRAIN_ORDER_RUNS = drain_inputs.sby:pipe0 drain_inputs.sby:pipe1 drain_inputs.sby:pool drain_inputs.sby:read \
+	drain_run.sby:proof drain_level.sby:slot4 drain_level.sby:slot61
+DRAIN_ORDER_FAULT_RUNS = drain_inputs.sby:pipe_fault drain_inputs.sby:pool_fault drain_inputs.sby:read_fault \
+	drain_run.sby:fault drain_level.sby:fault
+DRAIN_ORDER_SECONDS ?= 1800
+
+# The miters restate the drain's rules for the run mark, run_hit, the hot flag, the selection and the load, and
+# the run mark must feed nothing else.
+define drain_order_rules
+grep -qF 'run_closed_q[pipe] <= run_closed_q[pipe] | (seen_close_q[pipe] & (&run_length_q[pipe]));' rtl/sb_drain.sv && \
+grep -qF 'run_hit[slot] = run_long[slot / 32] & run_closed_q[slot / 32] & (run_index_q[slot / 32] == 5'"'"'(slot)) & valid_q[slot];' rtl/sb_drain.sv && \
+grep -qF 'hot_q <= (free_hit & (fast_q | run_hit)) | (~free_hit & (hot_q | fast_hit | run_hit));' rtl/sb_drain.sv && \
+[ $$(grep -c 'run_closed_q' rtl/sb_drain.sv) -eq 4 ] && [ $$(grep -c 'run_hit' rtl/sb_drain.sv) -eq 3 ] && \
+grep -qF 'middle_ready[slot] = ready[slot] & (pressure_q[slot] == 2'"'"'d2);' rtl/sb_drain.sv && \
+grep -qF 'low_ready[slot] = ready[slot] & (pressure_q[slot] == 2'"'"'d1);' rtl/sb_drain.sv && \
+[ "$$(sed -n '/if (|high_ready) begin/,/^    end$$/p' rtl/sb_drain.sv | md5sum | cut -c1-32)" = cd7f0241e74d33c6839977ab1aa96d95 ] && \
+grep -qF 'assign candidates = class_ready & ~load_hit;' rtl/sb_drain.sv && \
+grep -qF 'assign upper = candidates & after_last_q;' rtl/sb_drain.sv && \
+grep -qF 'assign grant = (|upper) ? lowest_one(upper) : lowest_one(candidates);' rtl/sb_drain.sv && \
+grep -qF 'pick_q <= grant;' rtl/sb_drain.sv && grep -qF 'pick_valid_q <= |candidates;' rtl/sb_drain.sv && \
+grep -qF 'assign swap = active_q & (beat_q == 2'"'"'d0) & ~beat_issue & pick_valid_q & pick_risk_q & ~page_risk_q;' rtl/sb_drain.sv && \
+grep -qF 'assign load = pick_valid_q & (~active_q | last_issue | swap);' rtl/sb_drain.sv
+endef
+
+# $(1): folder. The faults: a pipe that closes into a waiting slot, a pool whose epoch steps by two and a drain
+# whose beats of one page all read the same four banks.
+define drain_order_copy
+rm -rf $(1) && mkdir -p $(1) && cp $(DRAIN_ORDER_SOURCES) $(1)/ && \
+sed 's/ | (page_close & slot_waiting\[update_index_q\])//' rtl/sb_tail_pipe.sv > $(1)/sb_tail_pipe_fault.sv && \
+sed 's/epoch_q + {1'"'"'b0, epoch_step}/epoch_q + {epoch_step, 1'"'"'b0}/' rtl/sb_pool.sv > $(1)/sb_pool_fault.sv && \
+sed 's/beat_banks_q <= {beat_banks_q\[3:0\], beat_banks_q\[7:4\]};/beat_banks_q <= beat_banks_q;/' rtl/sb_drain.sv \
+	> $(1)/sb_drain_fault.sv && \
+! cmp -s rtl/sb_tail_pipe.sv $(1)/sb_tail_pipe_fault.sv && ! cmp -s rtl/sb_pool.sv $(1)/sb_pool_fault.sv && \
+! cmp -s rtl/sb_drain.sv $(1)/sb_drain_fault.sv
+endef
+
+# $(1): folder, $(2): runs, $(3): expected end of each, $(4): target
+define drain_order_run
+cd $(1) && for run in $(2); do \
+	file=$${run%%:*}; task=$${run##*:}; log=sby_$${file%.sby}_$$task.log; \
+	status=0; timeout $(DRAIN_ORDER_SECONDS) sby -f $$file $$task > $$log 2>&1 || status=$$?; \
+	grep 'summary:' $$log | tail -3; \
+	if ! grep -q '$(3)' $$log; then echo "$(4): $$file $$task did not end in $(3) (exit $$status), see $(1)/$$log"; exit 1; fi; \
+done
+endef
+
+.PHONY: drain-order-proof drain-order-proof-fault
+drain-order-proof:
+	@$(drain_order_rules) || { echo "drain-order-proof: the drain's rules are not those that the miters restate"; exit 1; }
+	@$(call drain_order_copy,$(DRAIN_ORDER_BUILD)/proof) || { echo "drain-order-proof: the copy could not be made"; exit 1; }
+	@$(call drain_order_run,$(DRAIN_ORDER_BUILD)/proof,$(DRAIN_ORDER_RUNS),DONE (PASS$(comma) rc=0),drain-order-proof)
+	@echo "drain-order-proof: both mutants load the drain's pages and keep its state and outputs"
+
+drain-order-proof-fault:
+	@$(call drain_order_copy,$(DRAIN_ORDER_BUILD)/fault) || { echo "drain-order-proof-fault: the fault copy could not be made"; exit 1; }
+	@$(call drain_order_run,$(DRAIN_ORDER_BUILD)/fault,$(DRAIN_ORDER_FAULT_RUNS),DONE (FAIL$(comma) rc=2),drain-order-proof-fault)
+	@echo "drain-order-proof-fault: every fault is refused as expected"
+
 # EARLY SIGN-OFF
 # The top is judged on its synthesised netlist, since CI places only the tile. CI synthesises the top against the
 # placed tile's views (TOP_VIEWS=views_placed), so that no routing is needed; make signoff uses the routed ones.
@@ -95,7 +165,8 @@ ci:
 # SIGN-OFF
 # Both levels from their sources to GDS, then the command at each level, the tile first, and the project's own
 # checks across the levels. Every step runs, so that all misses are seen, and the target fails at the end if any
-# failed. SIGNOFF_RECORD=--record writes the command's figures to runs/signoff.csv.
+# failed. SIGNOFF_RECORD=--record writes the command's figures to runs/signoff.csv, and SIGNOFF_RECORD=--release
+# applies the release bars, which compare the figures with that file.
 SIGNOFF_RECORD ?=
 # Cores for each sign-off run; the two runs follow each other.
 SIGNOFF_JOBS ?= 14
