@@ -9,7 +9,7 @@ and clock plan in *Sicklebill-PRT specification*. Here we give what the chip nee
 power and test the block.
 
 The figures come from S-F12 for the top and T-F8 for the tile, in the clean-checkout ``make signoff`` and
-``make handoff`` of commit 405f1f9, unless a figure names another run. Each level passes the sign-off command on its own, the flat
+``make handoff`` of commit c5c32df, unless a figure names another run. Each level passes the sign-off command on its own, the flat
 timing across both levels passes on sign-off's extraction, and the clock insertion misses its limit (see Not yet
 delivered). Slack is at SS with 5% OCV and
 30 ps setup uncertainty, and every figure that passes through the tiles' SRAMs rests on their typical-only

@@ -371,6 +371,24 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - 0
      - 414.7 x 1030.9 um
+   * - T-F8
+     - sb_tile
+     - clean-checkout make signoff with release bars (c5c32df), SIGNOFF PASS
+     - +27.4 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 175 (derated)
+     - 0
+     - 172.8 x 237.6 um, 52.1%
+   * - S-F12
+     - sicklebill
+     - clean-checkout make signoff with release bars (c5c32df), SIGNOFF PASS, hand-off
+     - +0.9 (sign-off), +2.23 (flat)
+     - 0 (flat)
+     - +6.0 (sign-off, FF), +9.76 (flat, FF)
+     - 0
+     - 0
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -390,3 +408,4 @@ Each run that decided something has a record of its own in this folder, titled b
 - T-F8 and S-F11, make signoff from a clean checkout
 - T-F8 and S-F12, the clock ECO on sign-off's extraction
 - T-F8 and S-F12, make signoff of the bench's test-mode reset
+- T-F8 and S-F12, make signoff with release bars

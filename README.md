@@ -22,15 +22,14 @@ The block is **not signed off**. Each level gives SIGNOFF PASS on its own (tile 
 timing across both levels passes on sign-off's extraction and the skew meets its limit, but the clock insertion
 misses its limit by 99 ps and the tile's global route still needs an overflow allowance.
 
-`make signoff SIGNOFF_RECORD=--record` ran as one command from a clean checkout of commit 405f1f9 and gave
+`make signoff SIGNOFF_RECORD=--release` ran as one command from a clean checkout of commit c5c32df and gave
 the figures below (tile T-F8, top S-F12; the record is
-[runs/signoff_f12_final_commit.rst](runs/signoff_f12_final_commit.rst)). It gave SIGNOFF PASS at
-both levels. Of the project's checks the clock insertion failed and the others passed, so the make ended with
-exit 2 after 3 hours 33 minutes. The layouts are those of commit 0bd7baa, rebuilt to the same figures. Later commits add
-the tail table proof (`make tail-read-proof`, which `make signoff` does not run), make the top's route target
-read the global route's overflow from its log where the router writes no report (0 on this layout, as before),
-and change the README, the documents, the run records, the pending list, `runs/signoff.csv` and the hand-off
-excerpts.
+[runs/signoff_f12_release.rst](runs/signoff_f12_release.rst)). With the release bars it gave SIGNOFF PASS at
+both levels, and its figures equal the record of the clean-checkout run of commit 405f1f9. Of the project's
+checks the clock insertion failed and the others passed, so the make ended with exit 2 after 2 hours 54 minutes.
+The layouts are those of commit 0bd7baa, rebuilt to the same figures. Later commits add the drain order proofs
+(`make drain-order-proof`, which `make signoff` does not run) and change the README, the documents, the run
+records, the pending list and the hand-off excerpts.
 
 | piece of work | state |
 |---|---|
@@ -44,14 +43,14 @@ excerpts.
 | flat timing across both levels | pass on sign-off's extraction (S-F12); fails on the flow's own (see Open items) |
 | clock insertion and skew across both levels | skew 87.9 ps passes; insertion 689.1 ps fails against 590 ps |
 | size report, scan shift of both routed levels | pass |
-| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit 405f1f9 (S-F12, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
+| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit c5c32df (S-F12, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
 | release | release 1.1 (tag `v1.1`, S-F12 with T-F8) supersedes release 1.0 (`v1.0`, S-F11); neither is signed off |
 
 Release 1.1 is tag `v1.1` on commit b71d65a, whose layouts are S-F12 with T-F8; release 1.0 is tag `v1.0` on
 commit 632b1f5, with the layouts of commit 043df7b (S-F11 with T-F8). S-F12 changes only the top's routed database, by the clock ECO
-and the timing ECO's hold-buffer trim, and the extraction that the flat checks read. `signoff run --release`
-gave SIGNOFF PASS at the tile on T-F8 (commit 50d87a6, whose bench lacks the test-mode reset of commit 405f1f9);
-it was not run at the top, and the misses below stand.
+and the timing ECO's hold-buffer trim, and the extraction that the flat checks read. The release bars of the sign-off command
+(`signoff run --release`) pass at both levels in the run of commit c5c32df above, but the misses below stand, so
+neither release is signed off.
 
 ## Open items
 
@@ -76,8 +75,10 @@ The misses stand in `signoff/pending` with their figures and causes.
   allowance.
 - The top's crossing entry for `scan_in` is taken on its reason; the crossing check does not verify it.
 - Three mutants survive at the tile, all in the drain (the level 1 constant for two slots, and the hold term of
-  the closed run in pipe 0). No run or proof catches them; why they change nothing at the ports is argued in
-  [tests/README.rst](tests/README.rst) and was probed with a digest of the ports, not proved.
+  the closed run in pipe 0). No bench run catches them. `make drain-order-proof` proves each equivalent at the
+  drain in the functional mode only (`test_mode` low), with the properties of the drain's neighbours that it
+  uses proved on those modules first, and its miters restate the mutant's rules by hand beside one copy of the
+  drain ([tests/README.rst](tests/README.rst)). With `test_mode` high the mutants change the drain's order.
 - Keys sent in partition order (16 beats in a row to one tile) give 2.4153 tuples a cycle at `INTAKE_DEPTH` 8;
   the requirement bounds only this burst tolerance by the intake depth.
 - The block has 537,251 logic cells as routed (8 x 56,531 + 85,003 in S-F12 with T-F8, besides taps and fill)
@@ -87,7 +88,7 @@ The misses stand in `signoff/pending` with their figures and causes.
 ## Targets against measured results
 
 Slack is at the slow corner with 5% OCV and 30 ps setup uncertainty and rests on typical-only SRAM views, so
-it is an estimate. Every figure is from the clean-checkout `make signoff` of commit 405f1f9 (T-F8, S-F12)
+it is an estimate. Every figure is from the clean-checkout `make signoff` of commit c5c32df (T-F8, S-F12)
 unless the row names another run. The flat figures and the clock are on the sign-off command's extraction of
 each level.
 
@@ -105,7 +106,7 @@ each level.
 | a tile at two tuples a cycle | 2 | 2.0171 (partitions in turn), 1.865 (random beats, floor 1.80) | bench `tile` |
 | one partition every cycle | 1 tuple a cycle | 1.0000 alone and in every long mixed window, 0 stall cycles | bench `hot`, `hot_order` |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.7% and 99.2% | T-F8, S-F12 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 20 of 20; top 29 of 30, 20 of 20; the top's survivor proved equal at the pipe's strobes (`make tail-read-proof`) | T-F8, S-F12 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 20 of 20; top 29 of 30, 20 of 20; the tile's survivors proved equivalent in the functional mode (`make drain-order-proof`), the top's equal at the pipe's strobes (`make tail-read-proof`) | T-F8, S-F12 sign-off |
 | static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile 1.16% / 0.92%, top with the tiles' grids 1.15% / 1.04% (VDD / VSS) | T-F8, S-F12 sign-off |
 | DRC, LVS | clean | tile and top pass, the top's GDS with the tiles' layout merged (0 violations) | T-F8, S-F12 sign-off |
 | tile utilisation | 52% at the outline | 52.06% after placement | T-F8 (`make size-report`) |
@@ -137,7 +138,8 @@ The run table and the record of each run are in [runs/index.rst](runs/index.rst)
 The project needs the `signoff` command, which is its sign-off, and the synthesis, layout, simulation
 and equivalence tools that [tools/README.rst](tools/README.rst) names with their versions, together
 with OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Verilator and Python 3 with docutils.
-`make tail-read-proof` also needs SymbiYosys (`sby`) with Yosys, its `read_slang` front end and Yices.
+`make tail-read-proof` and `make drain-order-proof` also need SymbiYosys (`sby`) with Yosys, its `read_slang`
+front end and Yices.
 `make pictures` also needs ImageMagick's `convert`; it redraws the pictures in `doc/images` from the
 placed layouts.
 
@@ -152,21 +154,23 @@ with its synthesised and placed netlists proved equal to the RTL (and a one-gate
 unequal) and the shift test of its stitched chains; and `signoff run --early` on the placed tile and on the top's
 netlist, synthesised against the placed tile's views. Then the latency and four-state reset tests run with their
 faults. `.ci/run` installs what it needs and calls it. `make tail-read-proof` and its fault run, outside CI
-(about 9 minutes), prove the top's surviving mutant equal to the design at the tail pipe's strobes.
+(about 9 minutes), prove the top's surviving mutant equal to the design at the tail pipe's strobes, and `make
+drain-order-proof` and `make drain-order-proof-fault` (about 11 and 5 minutes) prove the tile's three.
 
 `.ci/run` passed on a clean checkout of commit 405f1f9 with an empty home folder in 1,085 seconds (18 minutes)
 on 15 cores, while the tile's sign-off and the clean-checkout `make signoff` ran beside it, and alone in 779 seconds
-(13 minutes) on commit 7d216bf, against 39 minutes when CI still routed the tile (commit 353aa76). The later commits add the tail table proof, which CI does not run, and change the documents and run
-records.
+(13 minutes) on commit 7d216bf, against 39 minutes when CI still routed the tile (commit 353aa76). The later
+commits add the drain order proofs, which CI does not run, and change the documents and run records. CI was not
+run on them.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
 14 cores each) and then the project's checks across the levels: flat timing, clock insertion, size, the scan
 shift tests of the routed levels, latency and four-state reset. The flat checks read the parasitics that the
 sign-off runs extract, so they run after them. `SIGNOFF_RECORD=--record` records the figures in
-`runs/signoff.csv`. From a clean checkout of commit 405f1f9 the layouts of both levels took 45 minutes on
-15 cores, with a release run of the tile's sign-off beside them, the tile's sign-off 45 minutes with CI beside
-it, the top's 115, most of it the DRC of the merged GDS (1 hour 55 minutes), and the project's checks 7. On
-commit 0bd7baa the layouts took 27 minutes. On commit c9fbcc6, alone, the whole command took 1 hour 52
+`runs/signoff.csv`, and `SIGNOFF_RECORD=--release` applies the release bars instead (a release compares its
+figures with that record, so it cannot write it). From a clean checkout of commit c5c32df the layouts of both
+levels took 34 minutes on 15 cores, the tile's sign-off 42 minutes, the top's 92, which is the time of the DRC
+of the merged GDS, and the project's checks 6. On commit c9fbcc6, alone, the whole command took 1 hour 52
 minutes.
 
 `make handoff` gathers every view that chip integration takes in `build/handoff`: the GDS of both levels (the
