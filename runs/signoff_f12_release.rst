@@ -91,7 +91,8 @@ databases are equal byte for byte was not compared.
      - 689.1 ps and 87.9 ps, against 590 ps and 100 ps
      -
 
-Not run here: CI on commit c5c32df, and ``make tail-read-proof``. The misses of ``signoff/pending`` stand: the
+Not run here: ``make tail-read-proof``. CI passed on a clean checkout of commit 44e416b, which adds the drain
+order proofs and these documents, in 606 s. The misses of ``signoff/pending`` stand: the
 clock insertion, the tile's global route overflow with its allowance of 200 tracks, and the agreement of the two
 extractions.
 

@@ -36,7 +36,7 @@ records, the pending list and the hand-off excerpts.
 | specification, interface, integration notes, bus plan, review table | closed; review rows 6.1 to 6.6 cover the review of the first pass |
 | reference model, RTL of both levels, self-checking testbench | closed; all runs pass at both levels |
 | latency test, four-state reset test | closed, both pass in `make signoff` |
-| CI (`make ci`) | closed; passes on a clean checkout in 18 minutes beside a sign-off run, 13 minutes alone |
+| CI (`make ci`) | closed; passes on a clean checkout in 10 minutes alone (commit 44e416b) |
 | layout of both levels on the outline set at RTL freeze | done (T-F8, S-F12); the top's global route ends at 0, the tile's 175 tracks over with an allowance of 200 |
 | sign-off of the tile | SIGNOFF PASS (T-F8) |
 | sign-off of the top | SIGNOFF PASS (S-F12) |
@@ -160,8 +160,9 @@ drain-order-proof` and `make drain-order-proof-fault` (about 11 and 5 minutes) p
 `.ci/run` passed on a clean checkout of commit 405f1f9 with an empty home folder in 1,085 seconds (18 minutes)
 on 15 cores, while the tile's sign-off and the clean-checkout `make signoff` ran beside it, and alone in 779 seconds
 (13 minutes) on commit 7d216bf, against 39 minutes when CI still routed the tile (commit 353aa76). The later
-commits add the drain order proofs, which CI does not run, and change the documents and run records. CI was not
-run on them.
+commits add the drain order proofs, which CI does not run, and change the documents and run records. On commit
+44e416b, which holds them, `.ci/run` passed on a clean checkout with an empty home folder in 606 seconds (10
+minutes), alone.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
 14 cores each) and then the project's checks across the levels: flat timing, clock insertion, size, the scan
