@@ -155,13 +155,13 @@ $(TILE_ROUTE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.key
 tile-cts: $(TILE_ROUTE_RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
-# The router keeps going where the adjusted capacity is exceeded but free tracks remain, so the detailed route checks
-# the overflow that the global route ended with (its last GRT-9010, or the final report's total) against
-# TILE_GRT_OVERFLOW_LIMIT. On the outline set at RTL freeze the tile still ends 73 tracks over the derated capacity
-# with the frozen RTL (T-O7) and 157 with the drain's change after the freeze (T-F7), at the strip's lower edge in
-# front of bank 0, with free tracks on every edge, after ten floorplan trials. The limit lets detailed routing start
-# from there. It is an open miss of the zero-overflow rule and goes to 0 once the floorplan clears it.
-TILE_GRT_OVERFLOW_LIMIT ?= 200
+# The router keeps going where the adjusted capacity is exceeded but free tracks remain. The overflow that the global
+# route ended with (its last GRT-9010, or the final report's total) must be 0 (TILE_GRT_OVERFLOW_LIMIT). On the
+# outline set at RTL freeze the tile still ends 175 tracks over the derated capacity (T-F8), at the strip's lower edge
+# in front of bank 0, with free tracks on every edge, after twelve floorplan and route trials (T-O1 to T-O12). That
+# miss does not stop the build: detailed routing starts from this route, and tile-grt-overflow, one of the checks of
+# make signoff, fails on it. make tile-grt fails on it too.
+TILE_GRT_OVERFLOW_LIMIT ?= 0
 tile_grt_overflow = log=$(TILE_ROUTE_LOGS)/5_1_grt.log; \
 	overflow=$$(sed -n 's/.*GRT-9010.* by \([0-9]*\) tracks.*/\1/p' $$log | tail -1); \
 	[ -n "$$overflow" ] || overflow=$$(sed -n '/Final congestion report/,/^Total/p' $$log | awk '$$1 == "Total" {print $$NF}'); \
@@ -180,6 +180,11 @@ $(TILE_ROUTE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt.key
 tile-grt: $(TILE_ROUTE_RESULTS)/5_1_grt.odb
 	@$(tile_grt_overflow)
 
+# The same figure of the global route that the present layout came from, as a check after the build.
+.PHONY: tile-grt-overflow
+tile-grt-overflow:
+	@$(tile_grt_overflow)
+
 # DETAILED ROUTE
 # Detailed routing with antenna repair, then filler cells.
 # The routed database is then repaired on its extracted parasitics (routed_repair.tcl), with hold held 10 ps clear
@@ -194,7 +199,7 @@ $(TILE_STAMPS)/route.key: $(TILE_ROUTE_RESULTS)/5_1_grt.odb tile-force
 
 $(TILE_ROUTE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.key
 	rm -f $@ $(TILE_ROUTE_RESULTS)/5_route_unrepaired.odb
-	@$(tile_grt_overflow)
+	@$(tile_grt_overflow) || echo "tile-route: detailed routing goes on; make tile-grt-overflow reports the miss"
 	$(TILE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -c '^violation type' $(TILE_ROUTE_REPORTS)/5_route_drc.rpt | sed 's/^/tile-route: router violations /' || true
 	mv $@ $(TILE_ROUTE_RESULTS)/5_route_unrepaired.odb
