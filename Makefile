@@ -164,13 +164,13 @@ ci:
 
 # SIGN-OFF
 # Both levels from their sources to GDS, then the command at each level, the tile first, and the project's own
-# checks across the levels. Every step runs, so that all misses are seen, and the target fails at the end if any
-# failed. SIGNOFF_RECORD=--record writes the command's figures to runs/signoff.csv, and SIGNOFF_RECORD=--release
-# applies the release bars, which compare the figures with that file.
+# checks: the tile's global route overflow, and the checks across the levels. Every step runs, so that all misses
+# are seen, and the target fails at the end if any failed. SIGNOFF_RECORD=--record writes the command's figures to
+# runs/signoff.csv, and SIGNOFF_RECORD=--release applies the release bars, which compare the figures with that file.
 SIGNOFF_RECORD ?=
 # Cores for each sign-off run; the two runs follow each other.
 SIGNOFF_JOBS ?= 14
-SIGNOFF_CHECKS = flat-timing clock-insertion size-report top-scan-shift latency reset-x
+SIGNOFF_CHECKS = tile-grt-overflow flat-timing clock-insertion size-report top-scan-shift latency reset-x
 
 .PHONY: signoff
 signoff: tile-final tile-views top-final
