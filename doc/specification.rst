@@ -1016,8 +1016,9 @@ the flow's global route after scan stitching, the clock tree, hold repair and th
 against the derated capacity. The channel ends are blocked during global placement, so that drain logic does
 not spill into the foot of the middle channel.
 
-**Global route on the outline of RTL freeze.** The route target no longer accepts any overflow before detailed
-routing, and the outline does not yet meet that. Each run below changed the floorplan at the RTL of commit
+**Global route on the outline of RTL freeze.** The global route must end with no overflow before detailed
+routing, and the outline does not yet meet that. The build goes on from the route as it ends, and ``make
+signoff`` fails its overflow check (``make tile-grt-overflow``). Each run below changed the floorplan at the RTL of commit
 d9fce72 and was taken through placement, the placed global route trial (``make tile-groute``) and the flow's
 global route after the clock tree (``make tile-grt``):
 
@@ -1103,6 +1104,14 @@ channel), moving its buffers into the strip, fencing the skid in the strip and l
 it worse. A density cap on that corner alone (T-O10) took the overflow to 56 but setup to -75.1 ps (TNS
 -2,823 ps, on ``scan_out[7]`` and the drain's pick), so the layout stays at T-O7. There setup after the global
 route misses by 25.6 ps (TNS -54.2 ps), on the skid's outputs to ``rt_data`` and on a pipe's write into bank 3.
+
+With the RTL after the freeze the same floorplan ends 175 tracks over (T-F8): 74 after the main route, 99 after
+the repairs on the global route and 175 after the flow's last update. Two more trials on that layout missed
+too. Routed again in full after the repairs, the tile ends 136 over (T-O11), and the tail tables side by side at
+the top of the strip's height give 82 after the main route and 155 in full (T-O12). Of the nets on the hottest
+edges, the largest group is the pairs' read data turning down out of the strip to the output skid, which stands
+below the strip beside the ``rt_data`` pins. Moving the skid and those pins to the strip's height would change
+the top's return trunk, and was not tried.
 
 
 Clock tree

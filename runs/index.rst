@@ -389,6 +389,24 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - 0
      - 414.7 x 1030.9 um
+   * - T-O11
+     - sb_tile
+     - global route after the tree, the repaired netlist routed again in full (469da64, not kept)
+     - -9.5
+     - -9.5
+     - +10.5 (FF)
+     - 136 (derated)
+     - not run
+     - 172.8 x 237.6 um
+   * - T-O12
+     - sb_tile
+     - global route after the tree, tail tables side by side (469da64, not kept)
+     - +1.5
+     - 0
+     - +14.8 (FF)
+     - 82 (main route), 155 (full)
+     - not run
+     - 172.8 x 237.6 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -409,3 +427,4 @@ Each run that decided something has a record of its own in this folder, titled b
 - T-F8 and S-F12, the clock ECO on sign-off's extraction
 - T-F8 and S-F12, make signoff of the bench's test-mode reset
 - T-F8 and S-F12, make signoff with release bars
+- T-O11 and T-O12, two more global route trials on the tile
