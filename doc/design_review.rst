@@ -321,10 +321,10 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - medium
      - The outline set at RTL freeze (tile 172.8 x 237.6 um, strip 61.8 um) and the tail tables and free list
        moved clear of the strip's mouth. The top's global route ends at 0. The tile's still ends over it in
-       front of bank 0 (73 to 175 tracks) after twelve trials, and is an open miss. Neither route target
+       front of bank 0 (73 to 175 tracks) after seventeen trials, and is an open miss. Neither route target
        takes an allowance: the tile's build goes on from its route, and ``make signoff`` fails its overflow
        check.
-     - ``make tile-grt-overflow``, ``make top-route`` (T-O1 to T-O12, T-F7, S-F8; T-F8 175 tracks and S-F11 0)
+     - ``make tile-grt-overflow``, ``make top-route`` (T-O1 to T-O17, T-F7, S-F8; T-F8 175 tracks and S-F11 0)
    * - 6.5
      - The size report gave the cells at each stage but not why they grow from synthesis to routing.
      - low

@@ -1110,8 +1110,11 @@ the repairs on the global route and 175 after the flow's last update. Two more t
 too. Routed again in full after the repairs, the tile ends 136 over (T-O11), and the tail tables side by side at
 the top of the strip's height give 82 after the main route and 155 in full (T-O12). Of the nets on the hottest
 edges, the largest group is the pairs' read data turning down out of the strip to the output skid, which stands
-below the strip beside the ``rt_data`` pins. Moving the skid and those pins to the strip's height would change
-the top's return trunk, and was not tried.
+below the strip beside the ``rt_data`` pins. Return pins centred on the strip, with the broadcast pins above them
+on every second track, take the tile to 16 to 21 tracks after the main route and 30 to 48 at the end (T-O13 to
+T-O17), on the columns of the M5 straps' vias where the read data enters the skid. The top has not been laid out
+to sign-off with such a tile: its global route ended 1 to 25 tracks over and its setup missed by more than 100 ps
+(S-O3 to S-O6), so the tile keeps the pin order of T-F8.
 
 
 Clock tree

@@ -407,6 +407,87 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 82 (main route), 155 (full)
      - not run
      - 172.8 x 237.6 um
+   * - T-O13
+     - sb_tile
+     - global route after the tree, return pins at the strip's height (c63edc3, not kept)
+     - +22.2
+     - 0
+     - +15.0 (FF)
+     - 35 (18 main route)
+     - not run
+     - 172.8 x 237.6 um
+   * - T-O14
+     - sb_tile
+     - global route, T-O13 with the skid fenced in the logic column (not kept)
+     - not run
+     - not run
+     - not run
+     - 12,155 (failed)
+     - not run
+     - 172.8 x 237.6 um
+   * - T-O15
+     - sb_tile
+     - routed, repaired, views; T-O13 with the strip's middle computed (not kept)
+     - +24.0 (routed repair)
+     - 0
+     - +10.7 (routed repair)
+     - 42 (21 main route)
+     - not run
+     - 172.8 x 237.6 um
+   * - T-O16
+     - sb_tile
+     - global route after the tree, T-O15 with the clock at mid-height (not kept)
+     - -63.1
+     - -854.7
+     - +15.0 (FF)
+     - 48 (16 main route)
+     - not run
+     - 172.8 x 237.6 um
+   * - T-O17
+     - sb_tile
+     - routed, repaired, views; T-O16 with the tail tables side by side at the strip's height (not kept)
+     - +27.8 (routed repair)
+     - 0
+     - +13.8 (routed repair)
+     - 30 (21 main route)
+     - not run
+     - 172.8 x 237.6 um
+   * - S-O3
+     - sicklebill
+     - global route, T-O13 views, station bands at mid-height (not kept)
+     - -164.2
+     - -1,200
+     - not recorded
+     - 2 (6 main route)
+     - not run
+     - 414.7 x 1030.9 um
+   * - S-O4
+     - sicklebill
+     - global route, T-O15 views, bands over the tile pins' span (not kept)
+     - not read
+     - not read
+     - not read
+     - 25 (29 main route)
+     - not run
+     - 414.7 x 1030.9 um
+   * - S-O5
+     - sicklebill
+     - routed with one track allowed, T-O15 views, bands centred on the pins' span; ECO stopped with an error (not kept)
+     - -132.2 (routed repair)
+     - not recorded
+     - +10.4 (routed repair)
+     - 1
+     - not run
+     - 414.7 x 1030.9 um
+   * - S-O6
+     - sicklebill
+     - global route, T-O17 views, the top's scripts as built (not kept)
+     - -186.9
+     - -3,344
+     - not recorded
+     - 3 (8 main route)
+     - not run
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -428,3 +509,4 @@ Each run that decided something has a record of its own in this folder, titled b
 - T-F8 and S-F12, make signoff of the bench's test-mode reset
 - T-F8 and S-F12, make signoff with release bars
 - T-O11 and T-O12, two more global route trials on the tile
+- T-O13 to T-O17 and S-O3 to S-O6, return pins at the strip's height

@@ -81,7 +81,7 @@ Neither change clears the corner, which holds three flows that this floorplan se
 0's read data up to its pair select, the pipes' write data down to bank 0's buffers, and the far pairs' read
 data down to the skid. Twelve trials have now missed the limit (T-O1 to T-O12). What would remove the crossing
 is a skid at the strip's height with the ``rt_data`` pins beside it, which changes the tile's pins and with them
-the top's return trunk, and was not tried.
+the top's return trunk. It was tried next (T-O13 to T-O17).
 
 The tile's route target therefore no longer takes an allowance. ``TILE_GRT_OVERFLOW_LIMIT`` is 0, the detailed
 route prints the overflow against it and goes on, and ``make tile-grt-overflow``, one of the project's checks in
