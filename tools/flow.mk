@@ -157,10 +157,10 @@ tile-cts: $(TILE_ROUTE_RESULTS)/4_cts.odb
 # GLOBAL ROUTE
 # The router keeps going where the adjusted capacity is exceeded but free tracks remain. The overflow that the global
 # route ended with (its last GRT-9010, or the final report's total) must be 0 (TILE_GRT_OVERFLOW_LIMIT). On the
-# outline set at RTL freeze the tile still ends 175 tracks over the derated capacity (T-F8), at the strip's lower edge
-# in front of bank 0, with free tracks on every edge, after twelve floorplan and route trials (T-O1 to T-O12). That
-# miss does not stop the build: detailed routing starts from this route, and tile-grt-overflow, one of the checks of
-# make signoff, fails on it. make tile-grt fails on it too.
+# outline set at RTL freeze the tile still ends 175 tracks over the derated capacity (T-F8), at the strip's lower
+# edge in front of bank 0, with free tracks on every edge, after seventeen floorplan and route trials (T-O1 to
+# T-O17). That miss does not stop the build: detailed routing starts from this route, and tile-grt-overflow, one of
+# the checks of make signoff, fails on it. make tile-grt fails on it too.
 TILE_GRT_OVERFLOW_LIMIT ?= 0
 tile_grt_overflow = log=$(TILE_ROUTE_LOGS)/5_1_grt.log; \
 	overflow=$$(sed -n 's/.*GRT-9010.* by \([0-9]*\) tracks.*/\1/p' $$log | tail -1); \
