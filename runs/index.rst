@@ -488,6 +488,24 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 3 (8 main route)
      - not run
      - 414.7 x 1030.9 um
+   * - T-F8
+     - sb_tile
+     - clean-checkout make signoff without an overflow allowance (c63edc3), SIGNOFF PASS; overflow check fails
+     - +27.4 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 175 (derated)
+     - 0
+     - 172.8 x 237.6 um, 52.1%
+   * - S-F12
+     - sicklebill
+     - clean-checkout make signoff without an overflow allowance (c63edc3), SIGNOFF PASS, hand-off
+     - +0.9 (sign-off), +2.23 (flat)
+     - 0 (flat)
+     - +6.0 (sign-off, FF), +9.76 (flat, FF)
+     - 0
+     - 0
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -510,3 +528,4 @@ Each run that decided something has a record of its own in this folder, titled b
 - T-F8 and S-F12, make signoff with release bars
 - T-O11 and T-O12, two more global route trials on the tile
 - T-O13 to T-O17 and S-O3 to S-O6, return pins at the strip's height
+- T-F8 and S-F12, make signoff without an allowance

@@ -20,16 +20,17 @@ database.
 
 The block is **not signed off**. Each level gives SIGNOFF PASS on its own (tile T-F8, top S-F12), the flat
 timing across both levels passes on sign-off's extraction and the skew meets its limit, but the clock insertion
-misses its limit by 99 ps and the tile's global route still needs an overflow allowance.
+misses its limit by 99 ps and the tile's global route ends 175 tracks over its derated capacity, against 0.
 
-`make signoff SIGNOFF_RECORD=--release` ran as one command from a clean checkout of commit c5c32df and gave
-the figures below (tile T-F8, top S-F12; the record is
-[runs/signoff_f12_release.rst](runs/signoff_f12_release.rst)). With the release bars it gave SIGNOFF PASS at
-both levels, and its figures equal the record of the clean-checkout run of commit 405f1f9. Of the project's
-checks the clock insertion failed and the others passed, so the make ended with exit 2 after 2 hours 54 minutes.
-The layouts are those of commit 0bd7baa, rebuilt to the same figures. Later commits add the drain order proofs
-(`make drain-order-proof`, which `make signoff` does not run) and change the README, the documents, the run
-records, the pending list and the hand-off excerpts.
+Plain `make signoff`, with no overflow allowance at either level, ran as one command from a clean checkout of
+commit c63edc3 and gave the figures below (tile T-F8, top S-F12; the record is
+[runs/signoff_f12_no_allowance.rst](runs/signoff_f12_no_allowance.rst)). It gave SIGNOFF PASS at both levels,
+with the figures of the clean-checkout runs of commits 405f1f9 and c5c32df (the latter with the release bars,
+[runs/signoff_f12_release.rst](runs/signoff_f12_release.rst)). Of the project's checks the tile's overflow
+check and the clock insertion failed and the others passed, so the make ended with exit 2 after 2 hours 51
+minutes. The layouts are those of commit 0bd7baa, rebuilt to the same figures. Later commits change only the
+README, the documents, the run records, the pending list, the hand-off excerpts and a comment in
+`tools/flow.mk`.
 
 | piece of work | state |
 |---|---|
@@ -37,13 +38,13 @@ records, the pending list and the hand-off excerpts.
 | reference model, RTL of both levels, self-checking testbench | closed; all runs pass at both levels |
 | latency test, four-state reset test | closed, both pass in `make signoff` |
 | CI (`make ci`) | closed; passes on a clean checkout in 10 minutes alone (commit 44e416b) |
-| layout of both levels on the outline set at RTL freeze | done (T-F8, S-F12); the top's global route ends at 0, the tile's 175 tracks over with an allowance of 200 |
+| layout of both levels on the outline set at RTL freeze | done (T-F8, S-F12); the top's global route ends at 0, the tile's 175 tracks over, which `make tile-grt-overflow` fails against 0 |
 | sign-off of the tile | SIGNOFF PASS (T-F8) |
 | sign-off of the top | SIGNOFF PASS (S-F12) |
 | flat timing across both levels | pass on sign-off's extraction (S-F12); fails on the flow's own (see Open items) |
 | clock insertion and skew across both levels | skew 87.9 ps passes; insertion 689.1 ps fails against 590 ps |
 | size report, scan shift of both routed levels | pass |
-| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit c5c32df (S-F12, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
+| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit c63edc3 (S-F12, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
 | release | release 1.1 (tag `v1.1`, S-F12 with T-F8) supersedes release 1.0 (`v1.0`, S-F11); neither is signed off |
 
 Release 1.1 is tag `v1.1` on commit b71d65a, whose layouts are S-F12 with T-F8; release 1.0 is tag `v1.0` on
@@ -70,9 +71,16 @@ The misses stand in `signoff/pending` with their figures and causes.
   setup at SS by 4.3 ps; on the flow's the top missed it by 32.9 ps (713 endpoints, `rf_data[6]` into
   `u_refill.word_q[6]`). The tile's Liberty, with which the top was built and signed off, rests on the flow's.
 - The tile's global route after the clock tree ends 175 tracks over the derated capacity (T-F8), all at the
-  strip's lower edge in front of bank 0; ten floorplan trials brought the frozen RTL to 73 (T-O7). The route
-  target allows 200, and the detailed router leaves no violation. The top's global route ends at 0 and has no
-  allowance.
+  strip's lower edge in front of bank 0, where the pairs' read data turns down out of the strip to the output
+  skid. Seventeen trials missed: ten floorplan trials brought the frozen RTL to 73 (T-O7), a full route of the
+  repaired netlist gives 136 (T-O11), and return pins centred on the strip give 30 to 48 (T-O13 to T-O17), but the
+  top with such a tile ended 1 to 25 tracks over and missed setup by more than 100 ps (S-O3 to S-O6,
+  [runs/tile_o13_return_pins.rst](runs/tile_o13_return_pins.rst)). No target takes an allowance: the build goes on
+  from the route, the detailed router leaves no violation, and `make tile-grt-overflow` fails `make signoff`.
+  The top's global route ends at 0.
+- The top's ECO stopped with an error in its trim of hold buffers on one trial layout (S-O5): a path listed
+  before a buffer was taken out still held that buffer's pin. The layout of S-F12 does not meet this, and
+  `flow/top/eco.tcl` is not yet mended.
 - The top's crossing entry for `scan_in` is taken on its reason; the crossing check does not verify it.
 - Three mutants survive at the tile, all in the drain (the level 1 constant for two slots, and the hold term of
   the closed run in pipe 0). No bench run catches them. `make drain-order-proof` proves each equivalent at the
@@ -88,7 +96,7 @@ The misses stand in `signoff/pending` with their figures and causes.
 ## Targets against measured results
 
 Slack is at the slow corner with 5% OCV and 30 ps setup uncertainty and rests on typical-only SRAM views, so
-it is an estimate. Every figure is from the clean-checkout `make signoff` of commit c5c32df (T-F8, S-F12)
+it is an estimate. Every figure is from the clean-checkout `make signoff` of commit c63edc3 (T-F8, S-F12)
 unless the row names another run. The flat figures and the clock are on the sign-off command's extraction of
 each level.
 
@@ -108,6 +116,7 @@ each level.
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.7% and 99.2% | T-F8, S-F12 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 20 of 20; top 29 of 30, 20 of 20; the tile's survivors proved equivalent in the functional mode (`make drain-order-proof`), the top's equal at the pipe's strobes (`make tail-read-proof`) | T-F8, S-F12 sign-off |
 | static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile 1.16% / 0.92%, top with the tiles' grids 1.15% / 1.04% (VDD / VSS) | T-F8, S-F12 sign-off |
+| global route overflow before detailed routing | 0 tracks | tile 175 (fails), top 0 | T-F8 (`make tile-grt-overflow`), S-F12 |
 | DRC, LVS | clean | tile and top pass, the top's GDS with the tiles' layout merged (0 violations) | T-F8, S-F12 sign-off |
 | tile utilisation | 52% at the outline | 52.06% after placement | T-F8 (`make size-report`) |
 | cells | about 194,000 as placed | 537,251 logic cells routed, 352,196 synthesised | T-F8, S-F12 (`make size-report`) |
@@ -165,13 +174,13 @@ commits add the drain order proofs, which CI does not run, and change the docume
 minutes), alone.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
-14 cores each) and then the project's checks across the levels: flat timing, clock insertion, size, the scan
+14 cores each) and then the project's checks: the tile's global route overflow, and across the levels flat timing, clock insertion, size, the scan
 shift tests of the routed levels, latency and four-state reset. The flat checks read the parasitics that the
 sign-off runs extract, so they run after them. `SIGNOFF_RECORD=--record` records the figures in
 `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` applies the release bars instead (a release compares its
 figures with that record, so it cannot write it). From a clean checkout of commit c5c32df the layouts of both
 levels took 34 minutes on 15 cores, the tile's sign-off 42 minutes, the top's 92, which is the time of the DRC
-of the merged GDS, and the project's checks 6. On commit c9fbcc6, alone, the whole command took 1 hour 52
+of the merged GDS, and the project's checks 6; on commit c63edc3 the whole command took 2 hours 51 minutes. On commit c9fbcc6, alone, the whole command took 1 hour 52
 minutes.
 
 `make handoff` gathers every view that chip integration takes in `build/handoff`: the GDS of both levels (the
