@@ -37,7 +37,7 @@ README, the documents, the run records, the pending list, the hand-off excerpts 
 | specification, interface, integration notes, bus plan, review table | closed; review rows 6.1 to 6.6 cover the review of the first pass |
 | reference model, RTL of both levels, self-checking testbench | closed; all runs pass at both levels |
 | latency test, four-state reset test | closed, both pass in `make signoff` |
-| CI (`make ci`) | closed; passes on a clean checkout in 10 minutes alone (commit 44e416b) |
+| CI (`make ci`) | closed; passes on a clean checkout in 13 minutes alone (commit 5aed9b5) |
 | layout of both levels on the outline set at RTL freeze | done (T-F8, S-F12); the top's global route ends at 0, the tile's 175 tracks over, which `make tile-grt-overflow` fails against 0 |
 | sign-off of the tile | SIGNOFF PASS (T-F8) |
 | sign-off of the top | SIGNOFF PASS (S-F12) |
@@ -171,7 +171,8 @@ on 15 cores, while the tile's sign-off and the clean-checkout `make signoff` ran
 (13 minutes) on commit 7d216bf, against 39 minutes when CI still routed the tile (commit 353aa76). The later
 commits add the drain order proofs, which CI does not run, and change the documents and run records. On commit
 44e416b, which holds them, `.ci/run` passed on a clean checkout with an empty home folder in 606 seconds (10
-minutes), alone.
+minutes), alone, and on commit 5aed9b5, which adds the overflow check of `make signoff` and this session's run
+records, in 761 seconds (13 minutes), alone.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
 14 cores each) and then the project's checks: the tile's global route overflow, and across the levels flat timing, clock insertion, size, the scan
