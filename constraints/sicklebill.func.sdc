@@ -68,6 +68,7 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks h
 set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]   ;# synchronised, wire only
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]   ;# asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]   ;# asynchronous clocks
-# hresetn also enters a core-clock synchroniser. Its arrival already holds the bus's 1100 ps budget, so its
-# bound is that budget plus one core period.
-set_max_delay 1988 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# hresetn also enters a core-clock synchroniser, two stages against the request toggles' three. Its wire is held
+# to half a core period beyond the bus's 1100 ps budget, so that the reset reaches the core's synchroniser less
+# than a period after a toggle that the same reset clears, and the toggles' extra stage covers that lag.
+set_max_delay 1544 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

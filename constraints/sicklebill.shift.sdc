@@ -56,12 +56,24 @@ set_output_delay {*}$fabric -max 1100 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # CLOCK CROSSINGS
-# clk and hclk stay asynchronous in shift. The functional crossings keep their bound of one core period, which
-# the same wires meet in functional mode, and have no hold requirement across the boundary.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]   ;# synchronised or held, wire only
-set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]   ;# synchronised, wire only
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]   ;# asynchronous clocks
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]   ;# asynchronous clocks
-# hresetn also enters a core-clock synchroniser. Its arrival already holds the bus's 1100 ps budget, so its
-# bound is that budget plus one core period.
-set_max_delay 1988 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# Both clocks come from the tester's clock in shift, and hclk's rising edge at its port lies within 2.5 ns of
+# clk's, early or late (Sicklebill-PRT integration notes, Scan). The lockup latches' hops between the domains are
+# timed against that window, which the uncertainty between the two clocks adds to their own.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks hclk] -setup 2530
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks hclk] -hold 2508
+set_clock_uncertainty -from [get_clocks hclk] -to [get_clocks clk] -setup 2530
+set_clock_uncertainty -from [get_clocks hclk] -to [get_clocks clk] -hold 2508
+
+# The functional crossings start at flops and ports and end in synchronisers or in words that a handshake holds.
+# No flop loads its data input in shift, so they keep the functional bound of one core period on the wire and no
+# hold requirement. Only the hops start at latches, and the clocks' relation above times them.
+set core_sources [concat [all_registers -edge_triggered -clock clk] $core_inputs [get_ports {rst_n scan_in[*]}]]
+set fabric_sources [concat [all_registers -edge_triggered -clock hclk] \
+  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]]
+set_max_delay 888 -ignore_clock_latency -from $core_sources -to [get_clocks hclk]   ;# synchronised or held, wire only
+set_max_delay 888 -ignore_clock_latency -from $fabric_sources -to [get_clocks clk]   ;# synchronised, wire only
+set_false_path -hold -from $core_sources -to [get_clocks hclk]   ;# functional crossing, unused in shift
+set_false_path -hold -from $fabric_sources -to [get_clocks clk]   ;# functional crossing, unused in shift
+# hresetn keeps its functional bound into the core's synchroniser.
+set_max_delay 1544 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]   ;# asynchronous assertion, synchronised

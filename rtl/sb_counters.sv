@@ -16,6 +16,9 @@ module sb_counters
   output logic                              enable,
   output logic                              flush_request,
 
+  // the fabric reset as the core sees it, back to the fabric clock
+  output logic                              fabric_reset,
+
   // events
   input  logic [2:0]                        accepted_tuples,
   input  logic                              page_sent,
@@ -33,24 +36,29 @@ module sb_counters
 );
 
   // SYNCHRONISERS
+  // hresetn falls before the hclk edge that clears the toggles, but two synchronisers may resolve a cycle apart.
+  // The toggles therefore cross through one stage more than hresetn, so that the core sees the reset no later than
+  // a toggle cleared by it. Enable keeps the toggles' depth, so that a flush written after enable cleared is
+  // never injected ahead of a beat accepted under the old enable.
+  localparam int REQUEST_STAGES = 3;
+
   logic flush_toggle;
   logic snapshot_toggle;
   logic fabric_reset_n;
-  logic fabric_reset;
 
-  sb_sync #(.WIDTH(1)) u_sync_enable (
+  sb_sync #(.WIDTH(1), .STAGES(REQUEST_STAGES)) u_sync_enable (
     .clk      (clk),
     .data_in  (enable_fabric),
     .data_out (enable)
   );
 
-  sb_sync #(.WIDTH(1)) u_sync_flush (
+  sb_sync #(.WIDTH(1), .STAGES(REQUEST_STAGES)) u_sync_flush (
     .clk      (clk),
     .data_in  (flush_toggle_fabric),
     .data_out (flush_toggle)
   );
 
-  sb_sync #(.WIDTH(1)) u_sync_snapshot (
+  sb_sync #(.WIDTH(1), .STAGES(REQUEST_STAGES)) u_sync_snapshot (
     .clk      (clk),
     .data_in  (snapshot_toggle_fabric),
     .data_out (snapshot_toggle)

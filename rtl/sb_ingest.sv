@@ -49,7 +49,9 @@ module sb_ingest
     end
   end
 
-  assign in_tready = ready_q & ~core_reset;
+  // Enable closes the port straight from its synchroniser, so that ingest closes within four edges of the write
+  // although enable crosses through three stages.
+  assign in_tready = ready_q & enable & ~core_reset;
   assign port_accept = in_tvalid & in_tready;
 
   // The marker beat takes the place of an input beat, so ready is low in the cycle it is injected.

@@ -24,6 +24,7 @@ module sb_regs
   output logic                              snapshot_toggle_fabric,
 
   // status and snapshot from the core clock
+  input  logic                              fabric_reset,
   input  logic                              core_in_reset,
   input  logic                              core_ready,
   input  logic                              empty,
@@ -80,6 +81,7 @@ module sb_regs
   logic core_ready_sync;
   logic empty_sync;
   logic ack_sync;
+  logic core_fabric_reset_sync;
 
   sb_sync #(.WIDTH(1)) u_sync_core_in_reset (
     .clk      (hclk),
@@ -105,20 +107,58 @@ module sb_regs
     .data_out (ack_sync)
   );
 
+  // One stage more than the acknowledge, so that an acknowledge sent before the core saw a fabric reset lands
+  // here before the end of that reset does.
+  sb_sync #(.WIDTH(1), .STAGES(3)) u_sync_core_fabric_reset (
+    .clk      (hclk),
+    .data_in  (fabric_reset),
+    .data_out (core_fabric_reset_sync)
+  );
+
+  // CORE OUT OF THE FABRIC RESET
+  // The core's acknowledge toggle survives a fabric reset. After each fabric reset, no snapshot request is sent
+  // until the core has been seen in that reset and out of it again, and an acknowledge that lands meanwhile
+  // belongs to a request from before the reset and is dropped.
+  logic core_reset_seen_q;
+  logic core_settled_q;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      core_reset_seen_q <= 1'b0;
+      core_settled_q <= 1'b0;
+    end else begin
+      if (core_fabric_reset_sync) begin
+        core_reset_seen_q <= 1'b1;
+      end
+      if (core_reset_seen_q && !core_fabric_reset_sync) begin
+        core_settled_q <= 1'b1;
+      end
+    end
+  end
+
   // CONTROL
   logic ctrl_write;
   logic snapshot_busy;
+  logic snapshot_request;
+  logic snapshot_send;
+  logic request_sent_q;
   logic ack_seen;
   logic ack_edge;
+  logic ack_taken;
   logic copy_load;
   logic copy_clear;
 
   assign ctrl_write = write_strobe & (word_address == CTRL_ADDRESS);
   assign ack_edge = ack_sync ^ ack_seen;
 
-  // A core reset aborts a pending snapshot; an acknowledge with no request pending is ignored.
+  // A request is taken while none is pending and sent once the core is out of the last fabric reset.
+  assign snapshot_request = ctrl_write & write_data[SNAPSHOT_BIT] & ~snapshot_busy;
+  assign snapshot_send = (snapshot_request | (snapshot_busy & ~request_sent_q)) & core_settled_q;
+
+  // A core reset aborts a pending snapshot; an acknowledge with no request sent is ignored.
+  assign ack_taken = ack_edge & request_sent_q;
   assign copy_clear = ~hresetn | core_in_reset_sync;
-  assign copy_load = ~copy_clear & ack_edge & snapshot_busy;
+  assign copy_load = ~copy_clear & ack_taken;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -126,6 +166,7 @@ module sb_regs
       flush_toggle_fabric <= 1'b0;
       snapshot_toggle_fabric <= 1'b0;
       snapshot_busy <= 1'b0;
+      request_sent_q <= 1'b0;
     end else begin
       if (ctrl_write) begin
         enable_fabric <= write_data[ENABLE_BIT];
@@ -133,11 +174,17 @@ module sb_regs
       if (ctrl_write && write_data[FLUSH_BIT]) begin
         flush_toggle_fabric <= ~flush_toggle_fabric;
       end
-      if (core_in_reset_sync || ack_edge) begin
+      if (core_in_reset_sync || ack_taken) begin
         snapshot_busy <= 1'b0;
-      end else if (ctrl_write && write_data[SNAPSHOT_BIT] && !snapshot_busy) begin
-        snapshot_toggle_fabric <= ~snapshot_toggle_fabric;
-        snapshot_busy <= 1'b1;
+        request_sent_q <= 1'b0;
+      end else begin
+        if (snapshot_request) begin
+          snapshot_busy <= 1'b1;
+        end
+        if (snapshot_send) begin
+          snapshot_toggle_fabric <= ~snapshot_toggle_fabric;
+          request_sent_q <= 1'b1;
+        end
       end
     end
   end

@@ -75,6 +75,7 @@ module sicklebill
   logic                               flush_toggle_fabric;
   logic                               snapshot_toggle_fabric;
   logic                               enable;
+  logic                               fabric_reset;
   logic                               flush_request;
   logic                               snapshot_ack_toggle;
   logic [63:0]                        snapshot_tuples_in;
@@ -107,6 +108,7 @@ module sicklebill
     .enable_fabric          (enable_fabric),
     .flush_toggle_fabric    (flush_toggle_fabric),
     .snapshot_toggle_fabric (snapshot_toggle_fabric),
+    .fabric_reset           (fabric_reset),
     .core_in_reset          (core_in_reset),
     .core_ready             (tiles_ready),
     .empty                  (empty),
@@ -128,6 +130,7 @@ module sicklebill
     .hresetn                (hresetn),
     .enable                 (enable),
     .flush_request          (flush_request),
+    .fabric_reset           (fabric_reset),
     .accepted_tuples        (accepted_tuples),
     .page_sent              (page_sent),
     .stalled                (stalled),

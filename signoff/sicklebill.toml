@@ -138,8 +138,9 @@ reason = "control enable as a level, flush and snapshot requests as toggles, and
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.*", "u_tile_status.*", "u_counters.*"]
-to = ["u_regs.u_sync_core_in_reset.*", "u_regs.u_sync_core_ready.*", "u_regs.u_sync_empty.*", "u_regs.u_sync_ack.*"]
-reason = "core reset status, readiness, the empty status and the snapshot acknowledge toggle, into hclk"
+to = ["u_regs.u_sync_core_in_reset.*", "u_regs.u_sync_core_ready.*", "u_regs.u_sync_empty.*", "u_regs.u_sync_ack.*",
+  "u_regs.u_sync_core_fabric_reset.*"]
+reason = "core reset status, readiness, the empty status, the snapshot acknowledge toggle and the core's view of the fabric reset, into hclk"
 
 [[crossing]]
 scheme = "qualified"
