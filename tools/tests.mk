@@ -73,9 +73,10 @@ reset-x-fault:
 # The top's routed netlist runs with the tile's routed netlist in its eight places. Chain j is expected to hold
 # chain j mod 8 of each of its four tiles, which the RTL strings from scan_in[j], and the spine share that the top's
 # stitching report gives between the last tile and scan_out[j]. The report must show four tiles in every chain, and
-# the flop and latch counts of both netlists must match their reports first. The test runs once for each hclk lag
-# behind clk, in ns of the 10 ns shift period: 2.5 needs the lockup latches into the hclk flops and 7.5 those out
-# of them.
+# the flop and latch counts of both netlists must match their reports first. In shift hclk's edge lies within
+# 2.5 ns of clk's (Sicklebill-PRT integration notes, Scan and test mode), and the test runs at both edges of that
+# window, as hclk lags behind clk in ns of the 10 ns shift period: 2.5 needs the lockup latches into the hclk
+# flops and 7.5 (2.5 ahead) those out of them.
 TOP_SCAN_SHIFT ?= build/top_scan_shift
 TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_SCAN_RECORD ?= $(TOP_REPORTS)/scan_chains.txt
