@@ -191,8 +191,8 @@ Each clock domain has one reset, active low.
    * - ``hresetn``
      - Asserted asynchronously and released on an ``hclk`` edge, as AMBA systems provide it. The block uses it
        without a synchroniser as the fabric domain's synchronous reset, so its release must already be
-       synchronous to ``hclk``. The AHB slave takes no transfer while it is low, and takes one in the first
-       ``hclk`` cycle after release.
+       synchronous to ``hclk``. It must stay low for at least two ``hclk`` cycles. The AHB slave takes no
+       transfer while it is low, and takes one in the first ``hclk`` cycle after release.
 
 At power-up both resets are held low until both clocks run. They may then be released in either order, and
 either may later be applied alone. What each does at the ports is in *Sicklebill-PRT interface*, Resets. In shift
@@ -265,8 +265,12 @@ the two stages of the ``rst_n`` synchroniser.
 - Chains 2, 5, 7, 9, 11, 12, 14 and 15 return the complement of what was shifted in, because the ASAP7 scan flop
   has only an inverted output.
 - A chain that passes between ``clk`` and ``hclk`` registers does so through a lockup latch (32 in the spine, 125
-  in each tile). Both clocks run at 100 MHz in shift, and the shift test of the routed top passes with ``hclk``
-  2.5 ns and 7.5 ns behind ``clk`` (``make top-scan-shift``, S-F12).
+  in each tile). In shift both clocks run at 100 MHz from the tester's clock, and the rising edge of ``hclk``
+  at its pin must lie within 2.5 ns of that of ``clk``, early or late. A lockup latch passes its bit while its
+  clock is low, so at half a period between the two clocks the bit taken, and the chain's length, would depend
+  on skew. The shift constraints time every hop between the two domains against that window, and the shift
+  test of the routed top passes at both of its edges, with ``hclk`` 2.5 ns behind and 2.5 ns ahead of ``clk``
+  (``make top-scan-shift``, S-F12).
 
 Only the functional and shift modes are timed, so capture timing for ATPG is not part of this delivery. In shift
 mode a released ``rst_n`` raises the synchroniser's output directly, so its stages' clear has no removal check

@@ -424,7 +424,10 @@ reset. The lo word holds bits [31:0] and the hi word bits [63:32].
 2. Poll STATUS until snapshot_busy is 0.
 3. Read the levels and counters. All of them come from the same ``clk`` cycle.
 
-A read in the ``hclk`` cycle in which a new copy lands returns the old copy. The lo and hi words are read in two
+After a fabric reset a request is sent to the core only once the core has left that reset, no later than the
+seventh ``hclk`` edge after the release, so its copy is always captured after the reset and ``snapshot_busy``
+may stay high up to five cycles longer than usual. A read in the ``hclk`` cycle in which a new copy lands
+returns the old copy. The lo and hi words are read in two
 transfers, so no snapshot may be requested between them. While ``core_in_reset`` is 1, reads of 0x010 to 0x03C
 return 0, a pending snapshot is aborted (snapshot_busy clears), and the copy is cleared to 0.
 
@@ -493,6 +496,9 @@ The reset takes the core no later than the second ``clk`` edge after ``rst_n`` f
 The DMA engine must treat every ingest or refill transfer from the fall of ``rst_n`` as lost. ``eg_tvalid``
 falls at most two edges after ``in_tready``. A beat taken at egress before then is a normal transfer, and the
 rest of its page never comes.
+
+**Length of the fabric reset.** ``hresetn`` must stay low for at least two ``hclk`` cycles, so that the core
+sees every fabric reset.
 
 **No transfer in reset.** No port accepts a transfer while the logic behind it is in reset. ``in_tready`` and
 ``rf_ready`` stay low while the core is in reset, ``in_tready`` also until every tile has finished its sweep,

@@ -516,14 +516,25 @@ Registers
 The AHB-Lite slave on ``hclk`` holds ID, control, status, free-list levels and four 64-bit counters on
 ``clk`` (tuples in, pages out, ingest stall cycles, refill words). Counters are read through a snapshot, so a
 read never waits on ``clk``. ``CTRL.enable`` crosses into ``clk`` as a level, and ``CTRL.flush`` and
-``CTRL.snapshot`` as request toggles. The ``clk`` side keeps a copy of each toggle as last seen, updated every
-cycle, and acts on a change only while neither the core reset nor the fabric reset is asserted. ``hresetn`` is
-synchronised into ``clk`` for this.
+``CTRL.snapshot`` as request toggles, all three through three-stage synchronisers. The ``clk`` side keeps a copy
+of each toggle as last seen, updated every cycle, and acts on a change only while neither the core reset nor the
+fabric reset is asserted. ``hresetn`` is synchronised into ``clk`` for this, through two stages.
 
 A toggle that ``hresetn`` clears would otherwise look like a new request. ``hresetn`` falls before the ``hclk``
 edge that clears the toggles, but two synchronisers may resolve a cycle apart, so the toggles must cross through
-one stage more than ``hresetn``. The reset then always reaches ``clk`` no later than the cleared toggle. The map
-and the rules are in *Sicklebill-PRT interface*, Registers.
+one stage more than ``hresetn``. The reset then always reaches ``clk`` no later than the cleared toggle, provided
+that its own wire lags the toggle's by less than a core period, and the constraints hold that wire to half a
+period. Enable keeps the toggles' depth, so that a flush written after enable was cleared never reaches the core
+first, and ``in_tready`` takes enable straight from its synchroniser, so ingest still closes within four ``clk``
+edges of the write.
+
+The snapshot acknowledge toggle is on ``clk`` and survives a fabric reset, so the acknowledge of a request made
+just before the reset can reach ``hclk`` after the release. The core's synchronised ``hresetn`` therefore
+crosses back into ``hclk``, through one stage more than the acknowledge. After each fabric reset the register
+block sends no snapshot request until it has seen the core in that reset and out of it again. An acknowledge
+that lands meanwhile is dropped, and a request written meanwhile keeps ``snapshot_busy`` high and is sent when
+the core is out, so its copy is always captured after the reset. This needs ``hresetn`` low for at least two
+``hclk`` cycles, so that the core sees it. The map and the rules are in *Sicklebill-PRT interface*, Registers.
 
 
 Latency plan

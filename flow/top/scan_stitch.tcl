@@ -291,8 +291,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [thread $rows $net $place $hop] net place hop
 
   # Lockup latches on the launching clock lead into and out of the fabric share. Each holds its bit through the
-  # high phase of that clock, so the next flop can't take a bit that was launched on the same edge, whatever
-  # the skew between clk and hclk.
+  # high phase of that clock, so the next flop can't take a bit that was launched on the same edge while hclk's
+  # edge stays within the shift window around clk's, which the shift constraints time.
   set fabric_flops [lindex $fabric_groups $chain]
   if {[llength $fabric_flops] > 0} {
     set net [lockup $block $lockup_master scan_lockup_${chain}_in [lindex $rows end] $net]
