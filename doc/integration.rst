@@ -194,7 +194,8 @@ Each clock domain has one reset, active low.
        synchronous to ``hclk``. It must stay low for at least two ``hclk`` cycles. The AHB slave takes no
        transfer while it is low, and takes one in the first ``hclk`` cycle after release.
 
-At power-up both resets are held low until both clocks run. They may then be released in either order, and
+At power-up both resets are held low until both clocks run. At power-up ``eg_tvalid`` is undefined until the
+second ``clk`` edge with ``rst_n`` low, so the DMA engine takes no egress beat before then. They may then be released in either order, and
 either may later be applied alone. What each does at the ports is in *Sicklebill-PRT interface*, Resets. In shift
 mode both are held high, and ``test_mode`` bypasses the ``rst_n`` synchroniser.
 

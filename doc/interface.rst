@@ -336,7 +336,9 @@ Batches and flush
 
 A batch ends at a flush marker, which comes from a beat with ``in_tlast = 1`` or from a write of 1 to
 ``CTRL.flush``. The register flush injects a marker beat with no tuples between two input beats, and
-``in_tready`` is low in the cycle of the injection.
+``in_tready`` is low in the cycle of the injection. The marker goes ahead of every beat accepted after the
+fifth ``clk`` edge that follows the ``hclk`` edge ending the write (the sixth if the first synchroniser stage
+resolves late).
 
 At a marker, every partition that holds tuples not yet in a page (fill 1 to 15) sends one page with those
 tuples (count = fill) and a link to a fresh host page. Its next tuple goes into that host page, with the next
@@ -344,8 +346,8 @@ sequence number, so the chain continues into the next batch. Partitions with fil
 that a marker makes hold exactly the tuples accepted before it, the marker beat's own tuples included.
 
 A marker with no tuple accepted since the previous marker makes no page, so back-to-back markers look like
-one at the egress. Each marker costs every pipe a walk over its 32 partitions (at least 32 cycles), so
-markers more often than once in 32 beats lower the ingest rate.
+one at the egress. Each marker costs every pipe a walk over its 32 partitions (at least 32 cycles, up to
+2,080 under a drain backlog), so markers more often than once in 32 beats lower the ingest rate.
 
 
 Registers
@@ -416,7 +418,9 @@ first cycles after a fabric reset too. ``core_in_reset`` shows every core reset,
 not yet handed out by it.
 
 **Counters.** The counters are 64 bits wide, run on ``clk``, wrap, and are cleared and held at 0 by a core
-reset. The lo word holds bits [31:0] and the hi word bits [63:32].
+reset. They count from the cycle after the third ``clk`` edge after ``rst_n`` rises (the fourth if ``rst_n``
+rises within the first synchroniser stage's setup and hold window). The lo word holds bits [31:0] and the hi
+word bits [63:32].
 
 **Snapshot.** Levels and counters are read from an ``hclk`` copy, so a read never waits. To read them:
 
@@ -534,6 +538,8 @@ Requests that meet
      - Makes no page. The request is dropped, or its marker arrives before any tuple of the new batch.
    * - CTRL.snapshot written while core_in_reset is 1
      - Ignored.
+   * - CTRL.flush or CTRL.snapshot written less than 5 ``clk`` cycles before ``hresetn`` falls
+     - The request may be lost. An earlier one takes effect.
    * - CTRL.snapshot written while snapshot_busy is 1
      - Ignored. The running snapshot completes.
    * - CTRL write with flush and snapshot together

@@ -433,7 +433,12 @@ indices through the same R and U stages. Every partition with fill greater than 
 partial page (count = fill) with a freshly popped link. The partition then switches half, sets fill 0, takes
 the link as its host page and increments the chain length, so its chain continues into the next batch.
 Partitions with fill 0 are untouched. The stall rules of the pipe apply unchanged, and the walk takes at
-least 32 cycles. The pipe then goes on with its next entry.
+least 32 cycles. A walk waits at each partition whose other half is still in the drain table, so under a drain
+backlog it holds its pipe, and ingest once that pipe's intake section is full, for up to 2,080 cycles after a
+marker. With the egress always ready, at most one page per partition waits in the block (512 pages), and the
+page that a walk waits for is urgent, ahead of the pages that the marker makes. Those 512 pages leave in
+512 x 4 = 2,048 cycles at one beat a cycle, and the walk's 32 steps come on top. The pipe then goes on with its
+next entry.
 
 
 Return stations and egress
@@ -651,7 +656,8 @@ Rates
 - Two tuples a cycle into one tile, one per pipe.
 - One tuple every cycle into one partition, also with random keys on the other lanes, because the page that a
   hot partition needs back is urgent at the drain and at every return station, and the other pages leave
-  oldest first across the tiles. The run rule covers the first page of a hot partition (see below).
+  oldest first across the tiles. The run rule covers the first page of a hot partition (see below). This holds
+  once every walk of the last marker has ended.
 - An even key order that visits all 512 partitions in turn runs the egress exactly at capacity (see Drain
   table).
 - A flush marker holds every pipe for at least 32 cycles.
