@@ -267,6 +267,36 @@ proc lockup {block master name flop net} {
   return $output
 }
 
+# The buffers between the last tile and a scan_out port were placed by that tile, which drove the port before
+# stitching. Once the chain leaves the base strip instead, they go beside the pin, inside the core, so that the long
+# wire is on their input, where repair can drive it.
+proc beside_port {load port} {
+  global stitch_block
+  set buffers {}
+  while {![is_port $load]} {
+    set inst [$load getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      utl::warn FLW 969 "scan stitch: [$inst getName] lies between the chain and $port"
+      return
+    }
+    lappend buffers $inst
+    set load [first_load [[$inst findITerm Y] getNet]]
+  }
+  if {[$load getName] ne $port} {
+    utl::error FLW 970 "scan stitch: the chain reaches [$load getName], not $port"
+  }
+  set pin [[$stitch_block findBTerm $port] getBBox]
+  set core [$stitch_block getCoreArea]
+  foreach inst $buffers {
+    set box [$inst getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - ([$box xMax] - [$box xMin]))}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - ([$box yMax] - [$box yMin]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 968 "scan stitch: [llength $buffers] buffers of $port move beside its pin"
+}
+
 # STITCH
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %5s %-8s %5s %6s %5s %8s  %s" chain tiles path rows fabric base "hop um" "last flop"]
@@ -315,6 +345,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [thread $base_flops $net $place $hop] net place hop
 
   redrive $exit $net
+  beside_port $exit scan_out\[$chain\]
   set longest_hop [expr {max($longest_hop, $hop)}]
 
   set end [expr {[llength $base_flops] > 0 ? [[lindex $base_flops end] getName] : "tile [lindex $path end]"}]
