@@ -6,6 +6,7 @@ TESTS_SEED ?= 1
 # Faults of the latency test, each as patch name and the check that it must break.
 TESTS_LATENCY_FAULTS = latency_intake_stages:ingest_to_pool latency_return_delay:drain_to_egress
 TESTS_RESET_X_FAULT = reset_x_no_sweep
+TESTS_REQUEST_RACE_FAULT = request_race_two_stages
 
 # Runs one test in Poppy, four-state, from the sources under a folder.
 # $(1): test top (tests/$(1).sv), $(2): folder with rtl/ and models/, $(3): log file
@@ -29,7 +30,7 @@ TESTS_ABOVE_LIMIT = awk -v check="$$check" '$$1 == "LATENCY" && $$2 == check { l
 	if (part[1] == "limit") limit = value + 0; else if (value ~ /^[0-9]+$$/ && value + 0 > worst) worst = value + 0 } \
 	if (limit >= 0 && worst > limit) above = 1 } END { exit !above }'
 
-.PHONY: latency reset-x latency-fault reset-x-fault
+.PHONY: latency reset-x latency-fault reset-x-fault request-race request-race-fault
 
 # LATENCY
 latency:
@@ -68,6 +69,26 @@ reset-x-fault:
 	grep -E '^FAIL reset_x \([1-9][0-9]* unknown' $$folder/reset_x.log || \
 		{ echo "reset-x-fault: no unknown control value reported, see $$folder/reset_x.log"; exit 1; }; \
 	echo "reset-x-fault: $(TESTS_RESET_X_FAULT) fails the unknown value check as expected"
+
+# REQUEST RACE
+request-race:
+	@mkdir -p $(TESTS_BUILD)
+	@status=0; $(call tests_poppy,request_race_tb,.,$(TESTS_BUILD)/request_race.log) || status=$$?; \
+	grep -E '(^| )INFO |^(PASS|FAIL)' $(TESTS_BUILD)/request_race.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS request_race' $(TESTS_BUILD)/request_race.log; then \
+		echo "request-race: failed (exit $$status), see $(TESTS_BUILD)/request_race.log"; exit 1; fi
+
+request-race-fault:
+	@folder=$(TESTS_BUILD)/fault/$(TESTS_REQUEST_RACE_FAULT); \
+	$(call tests_fault_copy,$$folder,$(TESTS_REQUEST_RACE_FAULT)) || { echo "request-race-fault: the patch does not apply"; exit 1; }; \
+	if $(call tests_poppy,request_race_tb,$$folder,$$folder/request_race.log); then \
+		echo "request-race-fault: the test passed with $(TESTS_REQUEST_RACE_FAULT)"; exit 1; fi; \
+	grep -m 3 'INFO fabric reset clearing' $$folder/request_race.log; \
+	grep -E '^FAIL request_race \([1-9][0-9]* of [0-9]+ fabric resets made a request' $$folder/request_race.log && \
+	grep -E 'INFO [0-9]+ requests, [0-9]+ fabric resets, ([1-9][0-9]* raised flush_request|[0-9]+ raised flush_request, [1-9][0-9]* an acknowledge)' \
+		$$folder/request_race.log || \
+		{ echo "request-race-fault: no fabric reset raised flush_request or an acknowledge, see $$folder/request_race.log"; exit 1; }; \
+	echo "request-race-fault: $(TESTS_REQUEST_RACE_FAULT) fails with requests made by fabric resets as expected"
 
 # TOP SCAN SHIFT
 # The top's routed netlist runs with the tile's routed netlist in its eight places. Chain j is expected to hold
