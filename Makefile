@@ -156,7 +156,7 @@ top-early: $(TOP_RESULTS)/1_2_yosys.v
 # (make -j), each in a sign-off folder of its own.
 CI_JOBS ?= 3
 CI_TARGETS = model-check bench-top bench-tile tile-place tile-check tile-check-bad tile-eq tile-eq-fault early latency \
-	latency-fault reset-x reset-x-fault tile-scan-shift tile-scan-shift-fault
+	latency-fault reset-x reset-x-fault tile-scan-shift tile-scan-shift-fault request-race request-race-fault
 
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target TOP_VIEWS=views_placed \

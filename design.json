@@ -106,6 +106,7 @@
       "+test=flush",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=fabric_snapshot",
       "+test=registers"
     ],
     "data": [

@@ -2192,6 +2192,209 @@ module sb_tb;
     finish_run(1'b1);
   endtask
 
+  // FABRIC RESET BETWEEN SNAPSHOT REQUESTS
+  localparam int ENABLE_CLOSE_EDGES = 4;
+  localparam int ENABLE_CLOSE_TRIALS = 8;
+  localparam int PLAIN_SNAPSHOTS = 8;
+  localparam int SNAPSHOT_OFFSETS = 24;
+  localparam int SNAPSHOT_EXTRA_CYCLES = 5;
+  localparam int SNAPSHOT_BUSY_LIMIT = 200;  // hclk cycles, a watchdog only
+
+  typedef longint counts_t [4];
+  localparam string COUNTER_NAMES [4] = '{"TUPLES_IN", "PAGES_OUT", "STALL_CYCLES", "REFILL_WORDS"};
+
+  bit snapshot_feeding = 1'b0;
+
+  function automatic counts_t bench_counts();
+    return '{tuples_in, pages_out, stall_cycles, refill_words};
+  endfunction
+
+  // Writes enable 0 in traffic and returns the clk edge, counted from the hclk edge that ends the write, at which
+  // the last beat was taken (0 if none was taken after that hclk edge).
+  task automatic close_ingest(output int last_edge);
+    real write_end_ns;
+    real edge_ns [$];
+    ahb_write(ADDR_CTRL, 32'h0);
+    write_end_ns = $realtime;
+    while (edge_ns.size() < 16) begin
+      @(posedge clk);
+      if ($realtime > write_end_ns)
+        edge_ns.push_back($realtime);
+    end
+    @(negedge clk);
+    last_edge = 0;
+    foreach (edge_ns[i])
+      if (last_accept_ns >= edge_ns[i])
+        last_edge = i + 1;
+  endtask
+
+  // A snapshot request, then a read of STATUS in every cycle until snapshot_busy reads 0. busy_cycles counts the
+  // hclk edges from the end of the write to the end of the first read that returns 0.
+  task automatic request_snapshot(bit address_set, output counts_t at_request, output counts_t at_done,
+                                  output logic [31:0] first_status, output int busy_cycles);
+    logic [31:0] status;
+    if (!address_set)
+      ahb_address(1'b1, 2'b10, 1'b1, 3'b010, ADDR_CTRL);
+    @(negedge hclk);
+    ahb_haddr = ADDR_STATUS;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = CTRL_ENABLE | CTRL_SNAPSHOT;
+    @(posedge hclk);
+    at_request = bench_counts();
+    busy_cycles = 0;
+    do begin
+      @(posedge hclk);
+      busy_cycles++;
+      status = ahb_hrdata;
+      check_read_known(ADDR_STATUS, status);
+      if (busy_cycles == 1)
+        first_status = status;
+    end while (status[STATUS_SNAPSHOT_BUSY] === 1'b1 && busy_cycles < SNAPSHOT_BUSY_LIMIT);
+    at_done = bench_counts();
+    ahb_data(32'h0, status);
+  endtask
+
+  // Every counter of the copy must lie between the bench's counts at the request and when snapshot_busy read 0.
+  // Every link sent took a word, so the words held cannot exceed the words taken less the pages sent.
+  task automatic check_copy(counts_t at_request, counts_t at_done, output string problems);
+    counts_t copy;
+    logic [31:0] level_word;
+    int level_sum = 0;
+    problems = "";
+    for (int i = 0; i < 4; i++) begin
+      read_counter(ADDR_TUPLES_IN + 12'(8 * i), copy[i]);
+      if (copy[i] < at_request[i] || copy[i] > at_done[i])
+        problems = {problems, $sformatf(", %s %0d outside %0d to %0d", COUNTER_NAMES[i], copy[i], at_request[i], at_done[i])};
+    end
+    for (int word = 0; word < TILES / 2; word++) begin
+      ahb_read(ADDR_FREE_LEVEL + 12'(4 * word), level_word);
+      if (level_word[8:0] > 9'(FREE_DEPTH) || level_word[24:16] > 9'(FREE_DEPTH) || level_word[15:9] != 0 || level_word[31:25] != 0)
+        problems = {problems, $sformatf(", FREE_LEVEL%0d reads %08h", word, level_word)};
+      level_sum += int'(level_word[8:0]) + int'(level_word[24:16]);
+    end
+    if (longint'(level_sum) > copy[3] - copy[1])
+      problems = {problems, $sformatf(", free levels add to %0d with %0d words taken and %0d pages sent", level_sum, copy[3],
+                                      copy[1])};
+  endtask
+
+  // A snapshot request, hresetn falling offset_cycles after the hclk edge that ends it and rising at the first
+  // falling edge at least low_cycles later, then a second request whose address phase is the first cycle after
+  // the release. The release and that address phase change half a cycle before the edge that first sees them, as
+  // in test_fabric_reset.
+  task automatic snapshot_across_fabric_reset(real offset_cycles, int low_cycles, int busy_limit, output int busy_cycles,
+                                              output bit lost);
+    logic [31:0] first_status;
+    real fall_ns;
+    real release_ns;
+    counts_t at_request;
+    counts_t at_done;
+    string problems;
+
+    ahb_write(ADDR_CTRL, CTRL_ENABLE | CTRL_SNAPSHOT);
+    #(offset_cycles * hclk_period_ns);
+    hresetn = 1'b0;
+    fall_ns = $realtime;
+    do
+      @(negedge hclk);
+    while ($realtime - fall_ns < low_cycles * hclk_period_ns - 0.001);
+    hresetn = 1'b1;
+    release_ns = $realtime;
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDR_CTRL;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    request_snapshot(1'b1, at_request, at_done, first_status, busy_cycles);
+
+    check_copy(at_request, at_done, problems);
+    if (first_status[STATUS_SNAPSHOT_BUSY] !== 1'b1)
+      problems = {$sformatf(", STATUS %08h in the transfer after the request", first_status), problems};
+    else if (busy_cycles > busy_limit)
+      problems = {$sformatf(", snapshot_busy high for %0d hclk cycles, limit %0d", busy_cycles, busy_limit), problems};
+    lost = problems.len() != 0;
+    if (lost)
+      fail($sformatf("fabric reset %0.2f hclk cycle after a snapshot request and low for %0.2f cycles%s", offset_cycles,
+                     (release_ns - fall_ns) / hclk_period_ns, problems));
+  endtask
+
+  task automatic test_fabric_snapshot();
+    logic [31:0] first_status;
+    counts_t at_request;
+    counts_t at_done;
+    string problems;
+    int last_edge;
+    int latest_edge = 0;
+    int timed = 0;
+    int busy_cycles;
+    int plain_most = 0;
+    int busy_most = 0;
+    int lost_count = 0;
+    bit lost;
+    bring_up(1'b1);
+    refill_mode = REFILL_ON;
+
+    // Traffic on 64 partitions, so that pages leave from the start
+    snapshot_feeding = 1'b1;
+    background_running++;
+    fork
+      begin
+        while (snapshot_feeding)
+          random_beats(32, 100, 5, 0, 0, -1, 64);
+        background_running--;
+      end
+    join_none
+    wait_cycles(600);
+
+    // Enable written low in traffic, at several phases of clk against hclk
+    for (int trial = 0; trial < ENABLE_CLOSE_TRIALS; trial++) begin
+      close_ingest(last_edge);
+      if (last_edge > ENABLE_CLOSE_EDGES)
+        fail($sformatf("a beat was taken at clk edge %0d after the hclk edge that ends a write of enable 0", last_edge));
+      if (last_edge > 0)
+        timed++;
+      if (last_edge > latest_edge)
+        latest_edge = last_edge;
+      ahb_write(ADDR_CTRL, CTRL_ENABLE);
+      wait_cycles(20 + trial);
+    end
+    $display("enable 0: last beat at clk edge %0d after the write at the latest, beats after the write in %0d of %0d trials",
+             latest_edge, timed, ENABLE_CLOSE_TRIALS);
+    if (timed < ENABLE_CLOSE_TRIALS / 2)
+      fail($sformatf("ingest took beats after the write of enable 0 in only %0d of %0d trials", timed, ENABLE_CLOSE_TRIALS));
+
+    // Snapshots with no reset give the usual time that snapshot_busy stays high.
+    for (int trial = 0; trial < PLAIN_SNAPSHOTS; trial++) begin
+      request_snapshot(1'b0, at_request, at_done, first_status, busy_cycles);
+      check_copy(at_request, at_done, problems);
+      if (busy_cycles >= SNAPSHOT_BUSY_LIMIT)
+        problems = {$sformatf(", snapshot_busy still high after %0d hclk cycles", busy_cycles), problems};
+      if (first_status[STATUS_SNAPSHOT_BUSY] !== 1'b1 || problems.len() != 0)
+        fail($sformatf("snapshot in traffic, STATUS %08h after the request%s", first_status, problems));
+      if (busy_cycles > plain_most)
+        plain_most = busy_cycles;
+      wait_cycles(5 + trial);
+    end
+    if (at_request[0] < 1000 || at_request[1] < 20 || at_request[3] < 200)
+      fail($sformatf("%0d tuples, %0d pages and %0d refill words before the fabric resets, expected more", at_request[0],
+                     at_request[1], at_request[3]));
+
+    // After a fabric reset the request may wait five hclk cycles more for the core.
+    for (int low_cycles = 2; low_cycles <= 3; low_cycles++)
+      for (int step = 0; step < SNAPSHOT_OFFSETS; step++) begin
+        snapshot_across_fabric_reset(0.1 + 1.4 * step / (SNAPSHOT_OFFSETS - 1), low_cycles,
+                                     plain_most + SNAPSHOT_EXTRA_CYCLES, busy_cycles, lost);
+        lost_count += int'(lost);
+        if (busy_cycles > busy_most)
+          busy_most = busy_cycles;
+        wait_cycles(int'($urandom_range(12)));
+      end
+    $display("fabric_snapshot: %0d of %0d requests after a fabric reset failed, snapshot_busy high for at most %0d hclk cycles against %0d without a reset",
+             lost_count, 2 * SNAPSHOT_OFFSETS, busy_most, plain_most);
+
+    snapshot_feeding = 1'b0;
+    wait_background();
+    finish_run(1'b1);
+  endtask
+
   localparam longint STALL_HOLD_CYCLES = 8192 + 64;
 
   task automatic test_registers();
@@ -2310,6 +2513,7 @@ module sb_tb;
       "flush": test_flush();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "fabric_snapshot": test_fabric_snapshot();
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
