@@ -38,10 +38,10 @@ sicklebill,bench_window_start_ns,2570.32
 sicklebill,cell_area_um2,10830.8
 sicklebill,core_area_um2,423067
 sicklebill,die_area_um2,427518
-sicklebill,excepted_endpoints,1498
-sicklebill,exceptions,18
+sicklebill,excepted_endpoints,1437
+sicklebill,exceptions,19
 sicklebill,hold_slack_ns,0.00599
-sicklebill,max_delays_ns,2.876
+sicklebill,max_delays_ns,2.432
 sicklebill,outline_aspect,2.48568
 sicklebill,period_ns,0.888
 sicklebill,power_mw,636.584
