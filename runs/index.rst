@@ -506,6 +506,42 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - 0
      - 414.7 x 1030.9 um
+   * - S-F13
+     - sicklebill
+     - routed, first layout of the register-block repairs (12874c3); scan_out buffers stranded (not kept)
+     - -124.9 (sign-off)
+     - not recorded
+     - +4.3 (sign-off)
+     - 0
+     - not run
+     - 414.7 x 1030.9 um
+   * - T-F8
+     - sb_tile
+     - clean-checkout make signoff (03f332e), rebuilt to the same figures, SIGNOFF PASS; overflow check fails
+     - +27.4 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 175 (derated)
+     - 0
+     - 172.8 x 237.6 um, 52.1%
+   * - S-F14
+     - sicklebill
+     - clean-checkout make signoff (03f332e), scan_out buffers beside their pins; flat timing fails
+     - +4.4 (sign-off), -61.25 (flat)
+     - -538.65 (flat)
+     - +10.6 (sign-off, FF), -4.59 (flat, FF)
+     - 0
+     - 0
+     - 414.7 x 1030.9 um
+   * - S-O7
+     - sicklebill
+     - routed, base shares as stripes ending beside the scan pins (trial, not kept)
+     - +4.6 (sign-off), -19.72 (flat)
+     - -61.38 (flat)
+     - -2.1 (sign-off, FF), +8.07 (flat, FF)
+     - 0
+     - not run
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -529,3 +565,5 @@ Each run that decided something has a record of its own in this folder, titled b
 - T-O11 and T-O12, two more global route trials on the tile
 - T-O13 to T-O17 and S-O3 to S-O6, return pins at the strip's height
 - T-F8 and S-F12, make signoff without an allowance
+- S-F13, S-F14 and S-O7, top layouts of the register-block repairs
+- T-F8 and S-F14, make signoff of the register-block repairs
