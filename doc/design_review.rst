@@ -9,8 +9,9 @@ first global route of the tile then found four faults that neither review had sh
 A third review, of the drain, free list, return stations and tile floorplan as built after those fixes, gave
 the cases numbered 4.1 to 4.5. The first full pass to GDS and sign-off, with its probes of the bench, then found
 the cases numbered 5.1 to 5.6. A review of what that pass landed gave the six cases numbered 6.1 to 6.6, of which
-6.1 is the first RTL change after the freeze. Every fix is in *Sicklebill-PRT specification* or
-*Sicklebill-PRT interface*.
+6.1 is the first RTL change after the freeze. Three faults in the laid-out block's clock crossings and scan
+shift gave the cases 7.1 to 7.3, and a review of their repair the cases 7.4 to 7.6. Every fix is in
+*Sicklebill-PRT specification*, *Sicklebill-PRT interface* or *Sicklebill-PRT integration notes*.
 
 The last column names the run that covers the fix:
 
@@ -338,3 +339,49 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - CI runs the flow through the tile's placement, early sign-off with the top synthesised on the placed
        tile's views, and the benches beside the flow. The routed tile's equivalence runs in ``make signoff``.
      - ``.ci/run`` on a clean checkout of commit 5464971: 849 s; of commit c9fbcc6: 555 s
+   * - 7.1
+     - A snapshot written in the first cycle after a fabric reset was dropped: the acknowledge of a request made
+       just before the reset landed in its data phase, so STATUS read 0x1 at once and the counters read 0.
+     - high
+     - The core's view of the fabric reset crosses back into ``hclk`` through one stage more than the
+       acknowledge. After each fabric reset no request is sent until the core has been seen in the reset and
+       out of it, an acknowledge that lands meanwhile is dropped, and a request written meanwhile stays busy.
+     - fabric_snapshot (fails in 3 of 48 resets on the RTL of 6bad507)
+   * - 7.2
+     - A fabric reset could make a flush marker or a capture: the toggles crossed through two stages like
+       ``hresetn``, so a toggle cleared by the reset could reach the core first (3 of 40 resets with 150 ps of
+       reset wire against 30 ps).
+     - medium
+     - The toggles and enable cross through three stages and ``hresetn`` through two, with its wire held to
+       half a core period beyond the bus budget. ``in_tready`` takes enable straight from its synchroniser, so
+       ingest still closes within four edges of the write.
+     - ``make request-race`` and ``make request-race-fault`` (28 of 240 resets with two stages)
+   * - 7.3
+     - The scan chains' lockup hops between ``clk`` and ``hclk`` were untimed in shift, and with ``hclk`` half
+       a period behind ``clk`` the bit taken, and a chain's length, would depend on skew.
+     - medium
+     - In shift ``hclk``'s edge lies within 2.5 ns of ``clk``'s. The shift constraints time every hop against
+       that window and keep their exceptions to the functional crossings.
+     - sign-off's shift slack (worst hop +2.52 ns at SS, S-F14); ``make top-scan-shift`` at both edges of
+       the window
+   * - 7.4
+     - With ``hresetn`` asserted well ahead of an ``hclk`` edge and a reset wire near its bound, the reset was
+       taken to lag the cleared toggle by more than a core period.
+     - none
+     - No fault: the bound holds the wire itself to about 444 ps whatever the assertion time, and a toggle
+       clears only at the ``hclk`` edge after ``hresetn`` has fallen, so the lag stays under half a period.
+     - by reasoning
+   * - 7.5
+     - A toggle's own delay, up to a core period, can put its first capture on the second ``clk`` edge after the
+       write, and a beat at the sixth edge then went ahead of the register marker that the interface placed
+       after the fifth.
+     - low
+     - *Sicklebill-PRT interface*, Batches and flush, gives the sixth edge.
+     - by reasoning; no test
+   * - 7.6
+     - A fabric reset of one ``hclk`` cycle, below the stated two, left the core's view of it between two
+       ``hclk`` edges at some phases (16 of 111), so a snapshot request stayed pending until the next fabric
+       reset.
+     - low
+     - The documents give the two-cycle minimum with this consequence. The RTL is unchanged.
+     - no test

@@ -191,12 +191,13 @@ Each clock domain has one reset, active low.
    * - ``hresetn``
      - Asserted asynchronously and released on an ``hclk`` edge, as AMBA systems provide it. The block uses it
        without a synchroniser as the fabric domain's synchronous reset, so its release must already be
-       synchronous to ``hclk``. It must stay low for at least two ``hclk`` cycles. The AHB slave takes no
-       transfer while it is low, and takes one in the first ``hclk`` cycle after release.
+       synchronous to ``hclk``. It must stay low for at least two ``hclk`` cycles, or a snapshot request can stay
+       pending until the next fabric reset. The AHB slave takes no transfer while it is low, and takes one in
+       the first ``hclk`` cycle after release.
 
 At power-up both resets are held low until both clocks run. At power-up ``eg_tvalid`` is undefined until the
-second ``clk`` edge with ``rst_n`` low, so the DMA engine takes no egress beat before then. They may then be released in either order, and
-either may later be applied alone. What each does at the ports is in *Sicklebill-PRT interface*, Resets. In shift
+second ``clk`` edge with ``rst_n`` low, so the DMA engine takes no egress beat before then. The resets may then
+be released in either order, and either may later be applied alone. What each does at the ports is in *Sicklebill-PRT interface*, Resets. In shift
 mode both are held high, and ``test_mode`` bypasses the ``rst_n`` synchroniser.
 
 

@@ -337,8 +337,7 @@ Batches and flush
 A batch ends at a flush marker, which comes from a beat with ``in_tlast = 1`` or from a write of 1 to
 ``CTRL.flush``. The register flush injects a marker beat with no tuples between two input beats, and
 ``in_tready`` is low in the cycle of the injection. The marker goes ahead of every beat accepted after the
-fifth ``clk`` edge that follows the ``hclk`` edge ending the write (the sixth if the first synchroniser stage
-resolves late).
+sixth ``clk`` edge that follows the ``hclk`` edge ending the write.
 
 At a marker, every partition that holds tuples not yet in a page (fill 1 to 15) sends one page with those
 tuples (count = fill) and a link to a fresh host page. Its next tuple goes into that host page, with the next
@@ -501,8 +500,8 @@ The DMA engine must treat every ingest or refill transfer from the fall of ``rst
 falls at most two edges after ``in_tready``. A beat taken at egress before then is a normal transfer, and the
 rest of its page never comes.
 
-**Length of the fabric reset.** ``hresetn`` must stay low for at least two ``hclk`` cycles, so that the core
-sees every fabric reset.
+**Length of the fabric reset.** ``hresetn`` must stay low for at least two ``hclk`` cycles. After a shorter
+fabric reset a snapshot request can stay pending, with ``snapshot_busy`` high, until the next fabric reset.
 
 **No transfer in reset.** No port accepts a transfer while the logic behind it is in reset. ``in_tready`` and
 ``rf_ready`` stay low while the core is in reset, ``in_tready`` also until every tile has finished its sweep,

@@ -539,7 +539,8 @@ crosses back into ``hclk``, through one stage more than the acknowledge. After e
 block sends no snapshot request until it has seen the core in that reset and out of it again. An acknowledge
 that lands meanwhile is dropped, and a request written meanwhile keeps ``snapshot_busy`` high and is sent when
 the core is out, so its copy is always captured after the reset. This needs ``hresetn`` low for at least two
-``hclk`` cycles, so that the core sees it. The map and the rules are in *Sicklebill-PRT interface*, Registers.
+``hclk`` cycles, so that the core's view of the reset lasts long enough to be taken back on ``hclk``. After a
+shorter one, a snapshot request can stay pending until the next fabric reset. The map and the rules are in *Sicklebill-PRT interface*, Registers.
 
 
 Latency plan
