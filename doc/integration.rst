@@ -8,10 +8,10 @@ refill, ``clk`` and ``rst_n`` sit. The rules at the ports are in *Sicklebill-PRT
 and clock plan in *Sicklebill-PRT specification*. Here we give what the chip needs to place, clock, reset,
 power and test the block.
 
-The figures come from S-F12 for the top and T-F8 for the tile, in the clean-checkout ``make signoff`` and
-``make handoff`` of commit c5c32df, unless a figure names another run. Each level passes the sign-off command on its own, the flat
-timing across both levels passes on sign-off's extraction, and the clock insertion misses its limit (see Not yet
-delivered). Slack is at SS with 5% OCV and
+The figures come from S-F14 for the top and T-F8 for the tile, in the clean-checkout ``make signoff`` and
+``make handoff`` of commit 5bd8466, unless a figure names another run. Each level passes the sign-off command on
+its own, and the flat timing across both levels on output ports and the clock insertion miss their limits (see
+Not yet delivered). Slack is at SS with 5% OCV and
 30 ps setup uncertainty, and every figure that passes through the tiles' SRAMs rests on their typical-only
 views, so it is an estimate.
 
@@ -77,41 +77,42 @@ engine's. The DMA engine must therefore clock its registers on the port paths at
 arrival, counted from the shared root: the chip's delay from the root to the block's ``clk`` pin plus the figure
 below, within the block's skew. The figures below are from the flat analysis of the
 routed top with its eight routed tiles (``make clock-insertion`` and ``make flat-timing``) on sign-off's
-extraction of each level. The limits are 590 ps of insertion and 100 ps of skew at SS, and S-F12 meets the skew
+extraction of each level. The limits are 590 ps of insertion and 100 ps of skew at SS, and S-F14 meets the skew
 and misses the insertion. The first two columns are the run that is handed off, and the hand-off SPEF is this
-extraction. On the flow's own extraction the same layouts give 668.0 ps of insertion and 114.0 ps of skew at SS.
+extraction. On the flow's own extraction the layouts of S-F12 gave 668.0 ps of insertion and 114.0 ps of skew at
+SS.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - ``clk``, from its pin
+     - S-F14, SS
+     - S-F14, FF
      - S-F12, SS
-     - S-F12, FF
-     - S-F11, SS
    * - mean register arrival, which the DMA engine must match
+     - 637.1 ps
+     - 498.7 ps
      - 630.4 ps
-     - 492.0 ps
-     - 616.4 ps
    * - latest sink
-     - 689.1 ps
-     - 537.9 ps
+     - 694.5 ps
+     - 547.1 ps
      - 689.1 ps
    * - earliest sink
+     - 608.0 ps
+     - 467.4 ps
      - 601.2 ps
-     - 462.8 ps
-     - 572.7 ps
    * - skew, latest minus earliest
+     - 86.5 ps
+     - 79.7 ps
      - 87.9 ps
-     - 75.1 ps
-     - 116.4 ps
    * - tile clock pins
+     - 424.8 to 436.3 ps
+     - 351.8 to 373.9 ps
      - 418.1 to 431.0 ps
-     - 344.5 to 364.8 ps
-     - 389.0 to 431.0 ps
 
-``hclk`` is not balanced to ``clk``. Its registers see a mean arrival of 182.4 ps at SS and 109.2 ps at FF, with
-6.5 ps and 11.1 ps of skew (S-F12). The block's Liberty carries the insertion of both clocks as its clock tree
+``hclk`` is not balanced to ``clk`` in functional mode. Its registers see a mean arrival of 183.2 ps at SS and
+109.9 ps at FF, with 9.0 ps and 12.9 ps of skew (S-F14). The block's Liberty carries the insertion of both clocks as its clock tree
 paths, so chip timing that reads it sees the same latency.
 
 
@@ -140,7 +141,8 @@ Every budget is a time at the block's pin, counted from the mean register arriva
      - 400 ps to the DMA engine's register, its setup included
    * - AHB-Lite inputs, ``hresetn``
      - in
-     - arrive by 1,100 ps of the 2,000 ps ``hclk`` period
+     - arrive by 1,100 ps of the 2,000 ps ``hclk`` period; ``hresetn``'s wire into the core's synchroniser is
+       held to 444 ps beyond that
      - 1,100 ps
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - out
@@ -162,12 +164,13 @@ Every budget is a time at the block's pin, counted from the mean register arriva
      - 
 
 The streams' budgets were planned against the spine's legs of *Sicklebill-PRT bus plan*, Hop budgets (ingest
-skid to hash, return station 0 to egress). On the tiles' views S-F12 meets them at sign-off, by 0.9 ps of
-setup at SS (``in_tdata[357]``) and 6.0 ps of hold at FF (``in_tkeep[28]``), counted from the top's own mean
-register arrival. The flat analysis counts them from the mean of the whole block, and on sign-off's extraction
-of both levels, which the hand-off SPEF carries, it meets them by 2.2 ps of setup at SS (``in_tdata[357]``) and
-9.8 ps of hold at FF. On the flow's own extraction the same layouts miss setup by 45.4 ps on 838 endpoints and
-hold by 18.9 ps at FF on 283.
+skid to hash, return station 0 to egress). On the tiles' views S-F14 meets them at sign-off, by 4.4 ps of
+setup at SS (``in_tdata[16]``) and 10.6 ps of hold at FF (``in_tdata[53]``), counted from the top's own
+reference register. The flat analysis counts them from the mean of the whole block, and on sign-off's extraction
+of both levels, which the hand-off SPEF carries, it misses setup at SS by 61.25 ps on 21 output ports
+(``scan_out``, ``rf_ready``) and hold at FF by 4.59 ps on 7 ``eg_tdata`` ports, while every input meets them. The
+output ports' launch registers in the base strip lie late against that mean, so a DMA engine clocked at the
+block's mean register arrival gets the output budgets short by up to 61 ps until this is repaired.
 
 
 Resets
@@ -227,7 +230,7 @@ Its supply pins are the straps of its grid:
 The chip's grid must meet the M9 straps where the LEF gives them. Static IR drop is limited to 3% per rail from
 the block's pins, split as 1.5% in the tiles and 1.5% at the top, and the chip's drop down to the pins comes on
 top of that. The measured drops are 1.16% on ``VDD`` and 0.92% on ``VSS`` in the tile (T-F8), and 1.15% and 1.04%
-at the top with the tiles' grids merged and each tile's own power (S-F12).
+at the top with the tiles' grids merged and each tile's own power (S-F14).
 
 The analysis takes 3 mW for each ``fakeram_256x128`` and 1 mW for each other macro. A tile holds eight
 ``fakeram_256x128``, one ``fakeram7_256x32`` and two ``fakeregfile_32x46``, 27 mW, so the block's 88 macros
@@ -263,7 +266,7 @@ and 6 (``j >= 8``), then through its share of the spine flops to ``scan_out[j]``
 the two stages of the ``rst_n`` synchroniser.
 
 - The chains hold 7,915 to 7,987 flops, four tile chains of 1,776 flops each and the rest in the spine
-  (S-F12 with T-F8), so a load takes about 80 us at 100 MHz.
+  (S-F14 with T-F8), so a load takes about 80 us at 100 MHz.
 - Chains 2, 5, 7, 9, 11, 12, 14 and 15 return the complement of what was shifted in, because the ASAP7 scan flop
   has only an inverted output.
 - A chain that passes between ``clk`` and ``hclk`` registers does so through a lockup latch (32 in the spine, 125
@@ -272,11 +275,13 @@ the two stages of the ``rst_n`` synchroniser.
   clock is low, so at half a period between the two clocks the bit taken, and the chain's length, would depend
   on skew. The shift constraints time every hop between the two domains against that window, and the shift
   test of the routed top passes at both of its edges, with ``hclk`` 2.5 ns behind and 2.5 ns ahead of ``clk``
-  (``make top-scan-shift``, S-F12).
+  (``make top-scan-shift``, S-F14).
 
 Only the functional and shift modes are timed, so capture timing for ATPG is not part of this delivery. In shift
 mode a released ``rst_n`` raises the synchroniser's output directly, so its stages' clear has no removal check
-there. Flat shift timing of S-F12 on sign-off's extraction meets setup by 198.4 ps and hold by 9.8 ps at FF.
+there. Flat shift timing of S-F14 on sign-off's extraction meets setup by 120.9 ps at SS and misses hold at FF by
+4.59 ps on the same seven ``eg_tdata`` ports as in functional mode. The hops between the domains meet setup by
+1.22 ns at SS against the window.
 
 
 Spine trunks
@@ -369,12 +374,12 @@ and ``rf_ready``. The models leave out the exceptions with ``-through`` or ``-to
 Not yet delivered
 =================
 
-- The block is not signed off as a whole. Each level passes the sign-off command (T-F8, S-F12) and the flat
-  timing across the levels passes on sign-off's extraction, but the clock misses the insertion limit, as given
+- The block is not signed off as a whole. Each level passes the sign-off command (T-F8, S-F14), but the flat
+  timing misses on output ports, as given under Port budgets, and the clock misses the insertion limit, as given
   under Clocks.
 - The flow's own extraction and the sign-off command's differ by layer (the flow's gives M7 less capacitance
   and M6 more). The hand-off carries sign-off's, on which both levels are signed off and the top was repaired,
-  and on it the hand-off's timing of the top meets setup at SS by 4.3 ps and hold at FF by 5.9 ps. On the
-  flow's extraction the top misses setup at SS by 32.9 ps on 713 endpoints (``rf_data[6]`` into the refill
-  register), and the flat timing misses as given above. Which extraction is nearer the silicon was not
+  and on it the hand-off's timing of the top meets setup at SS by 3.8 ps and hold at FF by 10.3 ps (S-F14). On
+  the flow's extraction the top of S-F12 missed setup at SS by 32.9 ps on 713 endpoints (``rf_data[6]`` into the
+  refill register); S-F14 was not timed on it. Which extraction is nearer the silicon was not
   examined, and the tile's Liberty rests on the flow's.
