@@ -45,7 +45,7 @@ in the same clone. Later commits change only the documents, the run records and 
 | piece of work | state |
 |---|---|
 | specification, interface, integration notes, bus plan, review table | closed; review rows 7.1 to 7.6 cover the register-block repairs and their review |
-| reference model, RTL of both levels, self-checking testbench | closed; all twelve runs pass at both levels, `fabric_snapshot` among them |
+| reference model, RTL of both levels, self-checking testbench | closed; every run passes at both levels, twelve at the top with `fabric_snapshot` among them |
 | latency test, four-state reset test, request race test | closed; the first two pass in `make signoff`, and `make request-race` with its fault run in CI |
 | CI (`make ci`) | closed; passes on a clean checkout with an empty home folder in 577 seconds (commit 5bd8466) |
 | layout of both levels on the outline set at RTL freeze | done (T-F8, S-F14); the top's global route ends at 0, the tile's 175 tracks over, which `make tile-grt-overflow` fails against 0 |
