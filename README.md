@@ -189,8 +189,9 @@ run with their faults. `.ci/run` installs what it needs and calls it. `make tail
 drain-order-proof` and `make drain-order-proof-fault` (about 11 and 5 minutes) prove the tile's three.
 
 `.ci/run` passed on a clean checkout of commit 5bd8466, which holds every change of the register-block repairs,
-with an empty home folder in 577 seconds (10 minutes) on 15 cores, beside a clean-checkout `make signoff`. Later
-commits change only the documents, the run records and the README.
+with an empty home folder in 577 seconds (10 minutes) on 15 cores, beside a clean-checkout `make signoff`, and
+on commit b7205a5, which adds the documents and run records of that sign-off, alone in 488 seconds. The last
+commit changes only the README.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
 14 cores each) and then the project's checks: the tile's global route overflow, and across the levels flat timing, clock insertion, size, the scan
