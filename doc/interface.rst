@@ -39,7 +39,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - ingest ready, from a flop
+     - ingest ready, from flops
    * - ``in_tdata``
      - in
      - 512
@@ -194,8 +194,8 @@ Ingest, egress and refill follow the AXI4-Stream handshake.
 - The source raises valid without waiting for ready, and holds valid high with its data, keep, last and user
   bits stable until the transfer.
 - The block's ready may rise and fall at any time, with or without valid. ``in_tready`` and ``rf_ready`` come
-  from flops gated only by the core reset, and never depend on ``in_tvalid`` or ``rf_valid`` in the same
-  cycle.
+  from flops gated only by the core reset (``in_tready`` also by the synchronised enable), and never depend
+  on ``in_tvalid`` or ``rf_valid`` in the same cycle.
 - ``eg_tvalid`` never depends on ``eg_tready``. Once high, it stays high with stable data until the
   transfer, except when a core reset ends the page (see Resets).
 - TSTRB, TID and TDEST are not used, and ingest has no TUSER.
