@@ -108,8 +108,8 @@ Spine ingest and broadcast
 --------------------------
 
 The ingest register is a two-entry skid buffer, so ``in_tready`` comes from a flop
-(``skid_ready_q``), gated only by the synchronised enable and ``core_reset``. ``skid_ready_q`` also requires the synchronised enable,
-every ``tile_ready`` and no flush injection in that cycle. A register flush (``CTRL.flush``) injects one
+(``skid_ready_q``), gated only by the synchronised enable and ``core_reset``. ``skid_ready_q`` also
+requires the synchronised enable, every ``tile_ready`` and no flush injection in that cycle. A register flush (``CTRL.flush``) injects one
 marker beat (no tuples, end of batch) between two input beats.
 
 The hash stage computes four CRCs and registers, per lane, the 9-bit partition and a lane-valid bit. It is
