@@ -227,7 +227,7 @@ tile-final: $(TILE_ROUTE_RESULTS)/6_final.gds
 
 # ABSTRACT VIEWS
 # LEF and a timing model per corner (slow, fast and typical) for the top, each corner in a session of its own, read
-# with set_driving_cell turned off. The routed tile's views, with its clock tree and extracted wires, are the ones
+# with set_driving_cell turned off, and beside each model the registers' mean clock latency. The routed tile's views, with its clock tree and extracted wires, are the ones
 # that the top uses; the placed tile's, with ideal clocks, let the top start early. Views whose pins do not match the
 # tile's ports fail the target, and the LEF is removed.
 TILE_VIEWS = $(TILE_BUILD)/views
@@ -241,7 +241,7 @@ tile_view_env = TILE_PLACE_DB=$(2) TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(FLOW_HOME
 # $(1): views folder, $(2): database, $(3): DEF with the tile's ports, $(4): parasitics, or none for estimates
 define tile_views_recipe
 	@mkdir -p $(1)
-	rm -f $(1)/sb_tile.lef $(1)/sb_tile_slow.lib $(1)/sb_tile_fast.lib $(1)/sb_tile_typical.lib
+	rm -f $(1)/sb_tile.lef $(1)/sb_tile_slow.lib $(1)/sb_tile_fast.lib $(1)/sb_tile_typical.lib $(1)/sb_tile_*_clock.txt
 	$(call tile_view_env,$(1),$(2),$(4)) TILE_CORNER=slow TILE_LIBS='$(call tile_libs,SLOW)' $(LAYPNR) -threads $(TILE_THREADS) -exit \
 		flow/scripts/tile_views.tcl > $(1)/slow.log 2>&1 || { tail -20 $(1)/slow.log; exit 1; }
 	$(call tile_view_env,$(1),$(2),$(4)) TILE_CORNER=fast TILE_LIBS='$(call tile_libs,FAST)' TILE_LEF=$(abspath $(1))/sb_tile.lef $(LAYPNR) \
@@ -260,6 +260,8 @@ define tile_views_recipe
 		grep -q "$$size" $(1)/sb_tile.lef || { echo "$(notdir $(1)): the LEF has no $$size"; rm -f $(1)/sb_tile.lef; exit 1; }; \
 		[ -n "$$ports" ] && [ "$$lef" -eq "$$ports" ] && [ "$$slow" -eq $$((ports - supply)) ] \
 			&& [ "$$fast" -eq $$((ports - supply)) ] && [ "$$typical" -eq $$((ports - supply)) ] || { rm -f $(1)/sb_tile.lef; exit 1; }
+	@for corner in slow fast typical; do grep -qE '^late [0-9.]+$$' $(1)/sb_tile_$${corner}_clock.txt \
+		|| { echo "$(notdir $(1)): no register latency for the $$corner corner"; rm -f $(1)/sb_tile.lef; exit 1; }; done
 endef
 
 $(TILE_STAMPS)/views.key: $(TILE_ROUTE_RESULTS)/6_final.gds tile-force

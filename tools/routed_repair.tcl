@@ -7,7 +7,9 @@ if {[info exists ::env(REPAIR_SDC)]} {
   # The port budgets count from the register nearest the mean clock arrival. The flow's SDC picked it after the
   # tree on estimated wires, and at the top that register came some 40 ps off the routed mean at the fast
   # corner, so sign-off found hold misses behind the stream inputs that the repair had not seen (S-F8). The
-  # design's constraints are read here once the routed wires are extracted, so the pick follows the routed tree.
+  # design's constraints are read here once the routed wires are extracted and handed to the timer
+  # (-for_timing), so the pick and the top's outside register follow the routed tree. Without it the timer saw
+  # no wires while the constraints were read, which put the outside register 320 ps early.
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
@@ -16,7 +18,7 @@ if {[info exists ::env(REPAIR_SDC)]} {
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   set ::clock_tree_built 1
   read_sdc $::env(REPAIR_SDC)
 } else {
