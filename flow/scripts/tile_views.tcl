@@ -25,8 +25,31 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# TIMING MODEL
+# REGISTER LATENCY
+# The model holds the clock tree's shortest and longest paths but not where the registers lie between them. The
+# top times its output ports against the registers' mean clock arrival, so the mean early and late latency from
+# the clock pin goes beside the model, one file a corner. A placed tile's clock is ideal and gives zero.
 set corner $::env(TILE_CORNER)
+set early 0.0
+set late 0.0
+set registers 0
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] is_macro]} continue
+  set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  incr registers
+}
+if {!$registers} {
+  puts "views: no register on clk"
+  exit 1
+}
+set file [open $::env(TILE_VIEWS)/sb_tile_${corner}_clock.txt w]
+puts $file [format "registers %d\nearly %.3f\nlate %.3f" $registers [expr {$early / $registers}] [expr {$late / $registers}]]
+close $file
+puts [format "views: %s, %d registers, mean clock latency %.1f ps early and %.1f ps late" $corner $registers \
+  [expr {$early / $registers}] [expr {$late / $registers}]]
+
+# TIMING MODEL
 write_timing_model -library_name sb_tile_$corner -cell_name sb_tile $::env(TILE_VIEWS)/sb_tile_$corner.lib
 
 # ABSTRACT

@@ -1,7 +1,7 @@
 # CLOCK BALANCE
 # Pad buffers go ahead of clock drivers until their sinks reach the latest. A tile's registers are clocked the
 # tile's own tree latency after its clock pin, so a tile pin counts with that latency added: the mean of the
-# shortest and longest clock tree paths in the tile's slow view. Each tile driver, each register root of
+# shortest and longest clock tree paths in the tile's slow view. Each tile pin, each register root of
 # clock_trunk.tcl and each clock gate is padded by its own sinks, first with larger buffers and then with smaller
 # ones. A tree counts by the mean latency of its registers at the slow corner, after its part's tap. The feeds
 # to the taps are made equal in length by the router instead. hclk's roots and gates are balanced among
@@ -96,11 +96,11 @@ proc balance {targets coarse fine} {
   return [dict map {driver added} $pads {llength $added}]
 }
 
-# DRIVERS, ROOTS AND GATES
+# TILES, ROOTS AND GATES
 set targets [dict create]
 for {set number 0} {$number < 8} {incr number} {
-  dict set targets clk_tile${number}_driver [list u_tile$number/clk]
-  dict set ::reference clk_tile${number}_driver clk_tap_row[expr {$number / 2}]_buffer/Y
+  dict set targets u_tile$number [list u_tile$number/clk]
+  dict set ::reference u_tile$number clk_tap_row[expr {$number / 2}]_buffer/Y
 }
 foreach part {base row0 row1 row2 row3} {
   set start clk_tap_${part}_buffer/Y

@@ -2,8 +2,8 @@
 # length. On sign-off's extraction of the routed S-F11 the taps still stood 40 ps apart at the slow corner (rows 1
 # and 2 early, the base strip and row 3 late), since it gives M7 about a sixth more capacitance than the flow's
 # and M6 less, and the feeds took their detours on different layers. The tile pins then spread over 42 ps and the
-# skew across both levels reached 116 ps. This step pads every tile driver, register root and clock gate once
-# more, timed on sign-off's extraction of the routed top, up to the latest tile driver. Only delay is added, so the
+# skew across both levels reached 116 ps. This step pads every tile pin, register root and clock gate once
+# more, timed on sign-off's extraction of the routed top, up to the latest tile. Only delay is added, so the
 # latest sink stays where it was.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -32,7 +32,7 @@ set tree_paths [tile_tree_paths]
 set tile_latency [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
 set targets [dict create]
 for {set number 0} {$number < 8} {incr number} {
-  dict set targets clk_tile${number}_driver [list u_tile$number/clk]
+  dict set targets u_tile$number [list u_tile$number/clk]
 }
 foreach part {base row0 row1 row2 row3} {
   set net [$block findNet clk_$part]
@@ -59,17 +59,19 @@ puts [format "clock eco: %d targets from %.1f to %.1f ps" [dict size $targets] \
   [tcl::mathfunc::min {*}[dict values $latency]] [tcl::mathfunc::max {*}[dict values $latency]]]
 
 # AIM
-# The latest sinks of the block are SRAM clock pins in the tiles, so the aim is the latest tile driver and no tile
-# is padded past it. Spine trees later than the aim stay as they are.
-set aim [tcl::mathfunc::max {*}[lmap number {0 1 2 3 4 5 6 7} { dict get $latency clk_tile${number}_driver }]]
-puts [format "clock eco: aim %.1f ps, the latest tile driver" $aim]
+# The latest sinks of the block are SRAM clock pins in the tiles, so the aim is the latest tile and no tile is
+# padded past it. Spine trees later than the aim stay as they are.
+set aim [tcl::mathfunc::max {*}[lmap number {0 1 2 3 4 5 6 7} { dict get $latency u_tile$number }]]
+puts [format "clock eco: aim %.1f ps, the latest tile" $aim]
 
 # PADS
 # A pad's input net loses its extracted wires once the pad is in, so a pad is judged by its own delay: the arrival
 # at the driver's input less the arrival at the first pad's input, both behind the same unannotated net. A pad
 # takes 20 to 50 ps at the slow corner behind a slow edge, so each step tries every pad cell and keeps the one
-# that ends nearest the aim, as long as it brings the target nearer.
-set pad_masters [lmap name {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+# that ends nearest the aim, as long as it brings the target nearer. A tile is never padded past the aim, since
+# its SRAM clock pins are the block's latest sinks: with plain buffers alone, four tiles ended 11 ps past it.
+set pad_masters [lmap name {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL \
+    BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
   $db findMaster $name
 }]
 remove_fillers
@@ -77,11 +79,9 @@ global_route -start_incremental
 set added 0
 dict for {driver before} $latency {
   if {$before >= $aim} continue
-  set input [[$block findInst $driver] findITerm A]
-  if {$input eq "NULL"} {
-    set input [[$block findInst $driver] findITerm CLK]
-  }
+  set input [clock_input [$block findInst $driver]]
   set input_pin "$driver/[[$input getMTerm] getName]"
+  set tile [[[$block findInst $driver] getMaster] isBlock]
   set first ""
   set now $before
   while {$now < $aim} {
@@ -92,10 +92,12 @@ dict for {driver before} $latency {
       set next [expr {$before + [get_property [get_pins $input_pin] arrival_max_rise] \
         - [get_property [get_pins $start/A] arrival_max_rise]}]
       unpad $name
+      if {$tile && $next > $aim} continue
       if {$best eq "" || abs($aim - $next) < abs($aim - [lindex $best 1])} {
         set best [list $master $next]
       }
     }
+    if {$best eq ""} break
     lassign $best master next
     if {abs($aim - $next) >= abs($aim - $now)} break
     set name [pad $driver $master]

@@ -67,15 +67,24 @@ proc tile_tree_paths {} {
   return $tree_paths
 }
 
-# A buffer goes in between the driver or gate and the net that feeds it.
+# The clock input of a root, gate or tile.
+proc clock_input {inst} {
+  foreach name {A CLK clk} {
+    set input [$inst findITerm $name]
+    if {$input ne "NULL"} {
+      return $input
+    }
+  }
+  error "no clock input on [$inst getName]"
+}
+
+# A buffer goes in between the root, gate or tile and the net that feeds it. A tile's pads stand in the spine
+# beside its clock pin.
 proc pad {driver master} {
   global trunk_cells
   set block [ord::get_db_block]
   set inst [$block findInst $driver]
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
-  }
+  set input [clock_input $inst]
   set feed [$input getNet]
   set index 0
   while {[$block findInst ${driver}_pad$index] ne "NULL"} {
@@ -94,7 +103,15 @@ proc pad {driver master} {
   $input connect $net
   $feed setDoNotTouch [lindex $held 0]
   $inst setDoNotTouch [lindex $held 1]
-  $cell setLocation {*}[$inst getLocation]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$input getAvgXY] found x y
+    lassign [ord::get_die_area] die_left die_bottom die_right die_top
+    set centre [expr {($die_left + $die_right) / 2 * [$block getDbUnitsPerMicron]}]
+    set step [expr {5 * [$block getDbUnitsPerMicron]}]
+    $cell setLocation [expr {$x < $centre ? $x + $step : $x - $step}] $y
+  } else {
+    $cell setLocation {*}[$inst getLocation]
+  }
   $cell setPlacementStatus PLACED
   lappend trunk_cells $name
   return $name

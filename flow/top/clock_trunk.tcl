@@ -1,7 +1,7 @@
 # CLOCK TRUNK
 # clk climbs the centre of the spine from its port in buffered feeds, one to each tile row's mid-height and one to
-# the base strip. Each row's tap drives one driver beside each tile clock pin and two roots for the row's spine
-# registers: one for the registers on the clock itself and one for the clock gates. The base strip's registers
+# the base strip. Each row's tap drives both tile clock pins and two roots for the row's spine registers: one for
+# the registers on the clock itself and one for the clock gates. The base strip's registers
 # hang on two such roots, and hclk gets the same pair beside the register block. The tree builder then grows
 # trees under the roots and under the clock gates alone (CTS_ARGS below), and clock_balance.tcl pads the taps,
 # roots and gates after it so that the spine registers meet the tile's own registers. The tree builder does not
@@ -25,7 +25,6 @@ set_wire_rc -clock -layer M5
 # more stages do not shorten.
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set tile_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set feed_master [$db findMaster INVx13_ASAP7_75t_SL]
 
 # New cells are kept from later steps once wired.
@@ -61,7 +60,7 @@ set rows [dict size $row_middle]
 # to row 3 and as many inverters, so that they give one latency at every corner: a feed to a lower part climbs
 # partway and turns back down to it. Padding lower taps with cells instead, as first built, matched wire delay
 # that does not shrink at the fast corner, and the registers then spread over 140 ps there. Each feed ends in a
-# tap inverter at its part, an even number of stages from the root, which drives the part's tile drivers and
+# tap inverter at its part, an even number of stages from the root, which drives the part's tile pins and
 # register roots.
 set port_net [[$block findBTerm clk] getNet]
 set sinks [$port_net getITerms]
@@ -130,27 +129,16 @@ dict for {part target} $targets {
   dict set part_nets $part [add_roots $part [expr {$centre - 4}] [expr {$target + 4}] $net $root_master]
 }
 
-# TILE DRIVERS
-set tile_net [dict create]
-dict for {number tile} $tiles {
-  set pin [$tile findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set x [expr {double($x) / $dbu}]
-  set y [expr {double($y) / $dbu}]
-  set x [expr {$x < $centre ? $x + 4 : $x - 6}]
-  set net [odb::dbNet_create $block clk_tile$number]
-  add_clock_cell $tile_master clk_tile${number}_driver $x $y [dict get $tap_net row[expr {$number / 2}]] $net
-  dict set tile_net $number $net
-}
-
 # SINKS
-# Tile pins go to their drivers, every other sink to the roots of its row by height, or to the base strip's.
+# Tile pins go to their row's tap, every other sink to the roots of its row by height, or to the base strip's. A
+# tap drives its tile pins with no buffer between: a buffer beside each pin, as first built, put some 25 ps on
+# the latest tile and so on every SRAM clock pin behind it (S-F14), while the tap drove the same wire to it.
 set moved [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     regexp {u_tile(\d+)$} [$inst getName] -> number
-    set net [dict get $tile_net $number]
+    set net [dict get $tap_net row[expr {$number / 2}]]
   } else {
     lassign [$inst getLocation] x y
     set y [expr {double($y) / $dbu}]
@@ -216,7 +204,7 @@ dict for {part nets} $part_nets {
 }
 
 # TREE NETS
-# The roots and every clock gate behind them get trees; the trunk and the tile drivers keep what is built here.
+# The roots and every clock gate behind them get trees; the trunk and the taps keep what is built here.
 set tree_nets $root_nets
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   foreach iterm [[lindex $tree_nets $index] getITerms] {
@@ -242,7 +230,7 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_touch [get_cells $trunk_cells]
-set_dont_touch [get_nets {clk_trunk_* clk_feed_* clk_tap_* clk_tile* clk_fabric_feed}]
+set_dont_touch [get_nets {clk_trunk_* clk_feed_* clk_tap_* clk_fabric_feed}]
 
 set ::env(CTS_ARGS) [list -clk_nets $names -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40]
