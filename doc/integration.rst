@@ -77,42 +77,34 @@ engine's. The DMA engine must therefore clock its registers on the port paths at
 arrival, counted from the shared root: the chip's delay from the root to the block's ``clk`` pin plus the figure
 below, within the block's skew. The figures below are from the flat analysis of the
 routed top with its eight routed tiles (``make clock-insertion`` and ``make flat-timing``) on sign-off's
-extraction of each level. The limits are 590 ps of insertion and 100 ps of skew at SS, and S-F14 meets the skew
-and misses the insertion. The first two columns are the run that is handed off, and the hand-off SPEF is this
-extraction. On the flow's own extraction the layouts of S-F12 gave 668.0 ps of insertion and 114.0 ps of skew at
-SS.
+extraction of each level. The limits are 590 ps of insertion and 100 ps of skew at SS, and S-F15 meets the skew
+and misses the insertion. The hand-off SPEF is this extraction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - ``clk``, from its pin
-     - S-F14, SS
-     - S-F14, FF
-     - S-F12, SS
+     - S-F15, SS
+     - S-F15, FF
    * - mean register arrival, which the DMA engine must match
-     - 637.1 ps
-     - 498.7 ps
-     - 630.4 ps
-   * - latest sink
-     - 694.5 ps
-     - 547.1 ps
-     - 689.1 ps
-   * - earliest sink
      - 608.0 ps
-     - 467.4 ps
-     - 601.2 ps
+     - 479.1 ps
+   * - latest sink
+     - 667.1 ps
+     - 521.9 ps
+   * - earliest sink
+     - 577.8 ps
+     - 447.4 ps
    * - skew, latest minus earliest
-     - 86.5 ps
-     - 79.7 ps
-     - 87.9 ps
+     - 89.3 ps
+     - 74.5 ps
    * - tile clock pins
-     - 424.8 to 436.3 ps
-     - 351.8 to 373.9 ps
-     - 418.1 to 431.0 ps
+     - 391.9 to 402.4 ps
+     - 329.9 to 345.2 ps
 
-``hclk`` is not balanced to ``clk`` in functional mode. Its registers see a mean arrival of 183.2 ps at SS and
-109.9 ps at FF, with 9.0 ps and 12.9 ps of skew (S-F14). The block's Liberty carries the insertion of both clocks as its clock tree
+``hclk`` is not balanced to ``clk`` in functional mode. Its registers see a mean arrival of 186.4 ps at SS and
+111.3 ps at FF, with 9.2 ps and 13.0 ps of skew (S-F15). The block's Liberty carries the insertion of both clocks as its clock tree
 paths, so chip timing that reads it sees the same latency.
 
 
@@ -164,13 +156,12 @@ Every budget is a time at the block's pin, counted from the mean register arriva
      - 
 
 The streams' budgets were planned against the spine's legs of *Sicklebill-PRT bus plan*, Hop budgets (ingest
-skid to hash, return station 0 to egress). On the tiles' views S-F14 meets them at sign-off, by 4.4 ps of
-setup at SS (``in_tdata[16]``) and 10.6 ps of hold at FF (``in_tdata[53]``), counted from the top's own
-reference register. The flat analysis counts them from the mean of the whole block, and on sign-off's extraction
-of both levels, which the hand-off SPEF carries, it misses setup at SS by 61.25 ps on 21 output ports
-(``scan_out``, ``rf_ready``) and hold at FF by 4.59 ps on 7 ``eg_tdata`` ports, while every input meets them. The
-output ports' launch registers in the base strip lie late against that mean, so a DMA engine clocked at the
-block's mean register arrival gets the output budgets short by up to 61 ps until this is repaired.
+skid to hash, return station 0 to egress). S-F15 meets them at the top's sign-off, counted from the top's own
+reference register, and in the flat analysis, counted from the mean of the whole block, which is the figure that
+the DMA engine sees. On sign-off's extraction of both levels, which the hand-off SPEF carries, the flat analysis
+meets setup at SS by 4.17 ps and hold at FF by 10.01 ps in the functional mode, and in shift by 112.20 ps
+and 10.01 ps. The top's own sign-off meets them by 4.4 ps of setup at SS and 6.2 ps of hold at FF
+(``in_tdata[2]`` into ``u_ingest.head_tuple[2]``).
 
 
 Resets

@@ -1300,9 +1300,11 @@ from 99.2 ps. Five attempts have missed the insertion, and both figures stay ope
 **As built in the fifth pass.** Until S-F11 the flat checks read the flow's own extraction, while both levels
 are signed off on the sign-off command's. The two differ by layer (sign-off gives M7 up to a sixth more
 capacitance and M6 less), and on sign-off's the feeds' taps of rows 1 and 2 came about 40 ps before those of the
-base strip and row 3. S-F12 pads every tile driver, register root and clock gate of the routed top on sign-off's
-extraction up to the latest tile driver (run record T-F8 and S-F12), and the flat checks read that extraction.
-In S-F12 with T-F8 (clean-checkout ``make signoff`` of commit 0bd7baa), on sign-off's extraction:
+base strip and row 3. A clock ECO therefore pads every tile pin, register root and clock gate of the routed top
+on sign-off's extraction up to the latest tile, and never pads a tile past it, since the tiles' SRAM clock pins
+are the latest sinks. Each row's tap drives its two tile pins with no buffer between, which took about 25 ps
+off the latest tile (run record S-F15). The flat checks read sign-off's extraction. In S-F15 with T-F8
+(clean-checkout ``make signoff`` of commit 99808b2):
 
 .. list-table::
    :header-rows: 1
@@ -1311,28 +1313,27 @@ In S-F12 with T-F8 (clean-checkout ``make signoff`` of commit 0bd7baa), on sign-
      - slow corner
      - fast corner
    * - tile clock pins
-     - 418.1 to 431.0 ps
-     - 344.5 to 364.8 ps
+     - 391.9 to 402.4 ps
+     - 329.9 to 345.2 ps
    * - ``clk`` insertion, latest and earliest sink
-     - 689.1 ps, 601.2 ps
-     - 537.9 ps, 462.8 ps
+     - 667.1 ps, 577.8 ps
+     - 521.9 ps, 447.4 ps
    * - spine flops
-     - 619.8 to 654.3 ps
-     - 462.8 to 498.2 ps
+     - 587.8 to 622.9 ps
+     - 447.4 to 482.9 ps
    * - tile flops, SRAM clock pins
-     - 601.2 to 668.8 ps, 625.3 to 689.1 ps
-     - 468.9 to 537.9 ps, 487.9 to 528.1 ps
+     - 577.8 to 646.8 ps, 601.9 to 667.1 ps
+     - 455.6 to 521.9 ps, 474.6 to 512.1 ps
    * - ``clk`` skew, latest minus earliest
-     - 87.9 ps
-     - 75.1 ps
+     - 89.3 ps
+     - 74.5 ps
    * - ``hclk`` skew
-     - 6.5 ps
-     - 11.1 ps
+     - 9.2 ps
+     - 13.0 ps
 
-The skew meets its 100 ps. The insertion misses its limit by 99.1 ps on this extraction (by 78.0 ps on the
-flow's, where S-F12 has 114.0 ps of skew). Padding only adds delay, so the latest sinks, the SRAM clock pins of
-tiles 6 and 7 some 258 ps after their tile's pin, stay where they were. Six attempts have missed the insertion,
-and it stays an open miss.
+The skew meets its 100 ps. The insertion misses its limit by 77.1 ps. The latest sinks are the first pipe's
+table SRAMs, some 265 ps after their tile's pin, and padding only adds delay. Seven attempts have missed the
+insertion, and it stays an open miss.
 
 
 Scan and clock gating

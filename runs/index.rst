@@ -542,6 +542,42 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 0
      - not run
      - 414.7 x 1030.9 um
+   * - S-O8
+     - sicklebill
+     - routed, outputs against fixed tile arrivals, taps drive the tile pins (trial, not kept)
+     - -5.96 (flat)
+     - -671.67 (flat)
+     - +10.01 (flat, FF)
+     - 0
+     - not run
+     - 414.7 x 1030.9 um
+   * - S-O9
+     - sicklebill
+     - routed repair only, stream inputs against fixed tile arrivals (trial, not kept)
+     - -464.7 (routed repair)
+     - not recorded
+     - +0.9 (routed repair)
+     - 0
+     - not run
+     - 414.7 x 1030.9 um
+   * - S-O10
+     - sicklebill
+     - routed, outputs against a tile pin; the ECO left 8 stream inputs short of hold (not kept)
+     - +4.4 (sign-off), +4.01 (flat)
+     - 0 (flat)
+     - -6.8 (sign-off, FF), +4.49 (flat, FF)
+     - 0
+     - not run
+     - 414.7 x 1030.9 um
+   * - S-F15
+     - sicklebill
+     - clean-checkout make signoff (99808b2), all sign-off items pass but the record (cell area); flat timing passes
+     - +4.4 (sign-off), +4.17 (flat)
+     - 0 (flat)
+     - +6.2 (sign-off, FF), +10.01 (flat, FF)
+     - 0
+     - 0
+     - 414.7 x 1030.9 um
 
 Each run that decided something has a record of its own in this folder, titled by its run:
 
@@ -567,3 +603,4 @@ Each run that decided something has a record of its own in this folder, titled b
 - T-F8 and S-F12, make signoff without an allowance
 - S-F13, S-F14 and S-O7, top layouts of the register-block repairs
 - T-F8 and S-F14, make signoff of the register-block repairs
+- S-O8 to S-O10 and S-F15, port budgets against the tiles' clock

@@ -18,44 +18,39 @@ database.
 
 ## Status
 
-The block is **not signed off**. Each level gives SIGNOFF PASS on its own (tile T-F8, top S-F14), and the skew
-across both levels meets its limit, but flat timing across both levels misses on output ports, the clock
-insertion misses its limit by 105 ps and the tile's global route ends 175 tracks over its derated capacity,
-against 0.
+The block is **not signed off**. The tile gives SIGNOFF PASS (T-F8), the top passes every sign-off item but its
+record check (S-F15), flat timing
+across both levels passes in both modes at both corners, and the skew across both levels meets its limit, but
+the clock insertion misses its limit by 77.1 ps and the tile's global route ends 175 tracks over its derated
+capacity, against 0.
 
-This round repairs three faults of the laid-out block (review rows 7.1 to 7.3 in
-[doc/design_review.rst](doc/design_review.rst)): a snapshot requested right after a fabric reset was dropped,
-a fabric reset could make a flush marker or a snapshot, and the scan chains' lockup hops between `clk` and
-`hclk` were untimed in shift. The request toggles and enable now cross into `clk` through three stages against
-`hresetn`'s two, the register block sends no snapshot request after a fabric reset until the core has left it,
-and in shift `hclk`'s edge lies within 2.5 ns of `clk`'s, which the shift constraints time. The documents also
-give how long a flush walk can hold a pipe, the register flush's deadline, when the counters start after a core
-reset, requests written just before a fabric reset, and `eg_tvalid` at power-up. The block was laid out again
-from its sources: the tile rebuilt to the figures of T-F8, and the top as S-F14, whose scan stitch now moves the
-`scan_out` port buffers beside their pins ([runs/top_f13_scan_port_buffers.rst](runs/top_f13_scan_port_buffers.rst)).
-No earlier ECO script or patch was set aside: the flow's timing and clock ECOs are stages of every `make
-signoff`.
+The layout times every output port against a tile's clock pin as well as against the spine register that the
+top's own budgets count from, so the ports meet the budgets that the DMA engine sees flat; each row's clock tap
+drives its tile pins directly; and the top's ECO repairs the last hold ends itself
+([runs/top_f15_outside_register.rst](runs/top_f15_outside_register.rst)). No ECO script or patch is set aside:
+the flow's timing and clock ECOs are stages of every `make signoff`.
 
-Plain `make signoff` ran as one command from a clean checkout of commit 5bd8466 and gave the figures below (the
-record is [runs/signoff_f14_register_repairs.rst](runs/signoff_f14_register_repairs.rst)). It gave SIGNOFF PASS
-at both levels. Of the project's checks the tile's overflow check, the flat timing and the clock insertion
-failed and the others passed, so the make ended with exit 2 after 1 hour 51 minutes. `make handoff` then passed
-in the same clone. Later commits change only the documents, the run records and the README.
+Plain `make signoff` ran as one command from a clean checkout of commit 99808b2 and gave the figures below (the
+record is [runs/top_f15_outside_register.rst](runs/top_f15_outside_register.rst)). The tile gave SIGNOFF PASS.
+The top passed every item but its record check, which failed on the top's cell area (10,356 um2 against the
+recorded 10,831 um2 within 217), so the top's run ended SIGNOFF FAIL; the figure was not recorded again. Of the
+project's checks the tile's overflow check and the clock insertion failed and the others passed, flat timing
+among them, so the make ended with exit 2 after 1 hour 43 minutes. `make handoff` was not run on this commit.
 
 | piece of work | state |
 |---|---|
 | specification, interface, integration notes, bus plan, review table | closed; review rows 7.1 to 7.6 cover the register-block repairs and their review |
 | reference model, RTL of both levels, self-checking testbench | closed; every run passes at both levels, twelve at the top with `fabric_snapshot` among them |
 | latency test, four-state reset test, request race test | closed; the first two pass in `make signoff`, and `make request-race` with its fault run in CI |
-| CI (`make ci`) | closed; passes on a clean checkout with an empty home folder in 577 seconds (commit 5bd8466) |
-| layout of both levels on the outline set at RTL freeze | done (T-F8, S-F14); the top's global route ends at 0, the tile's 175 tracks over, which `make tile-grt-overflow` fails against 0 |
+| CI (`make ci`) | closed; passes on a clean checkout with an empty home folder in 531 seconds (commit 99808b2) |
+| layout of both levels on the outline set at RTL freeze | done (T-F8, S-F15); the top's global route ends at 0, the tile's 175 tracks over, which `make tile-grt-overflow` fails against 0 |
 | sign-off of the tile | SIGNOFF PASS (T-F8) |
-| sign-off of the top | SIGNOFF PASS (S-F14) |
-| flat timing across both levels | fails on output ports (S-F14, see Open items) |
-| clock insertion and skew across both levels | skew 86.5 ps passes; insertion 694.5 ps fails against 590 ps |
+| sign-off of the top | every item passes but the record check (cell area 4.4% under the record), so SIGNOFF FAIL (S-F15) |
+| flat timing across both levels | passes in both modes at both corners (S-F15) |
+| clock insertion and skew across both levels | skew 89.3 ps passes; insertion 667.1 ps fails against 590 ps |
 | size report, scan shift of both routed levels | pass; the top's shift test at both edges of the shift window |
-| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit 5bd8466 (S-F14, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
-| release | release 1.1 (tag `v1.1`, S-F12 with T-F8) supersedes release 1.0 (`v1.0`, S-F11); neither is signed off, and S-F14 has no release |
+| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit 5bd8466 (S-F14, T-F8), not yet for S-F15: GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
+| release | release 1.1 (tag `v1.1`, S-F12 with T-F8) supersedes release 1.0 (`v1.0`, S-F11); neither is signed off, and S-F15 has no release |
 
 Release 1.1 is tag `v1.1` on commit b71d65a, whose layouts are S-F12 with T-F8; release 1.0 is tag `v1.0` on
 commit 632b1f5, with the layouts of commit 043df7b (S-F11 with T-F8). Neither holds the register-block repairs.
@@ -64,21 +59,15 @@ commit 632b1f5, with the layouts of commit 043df7b (S-F11 with T-F8). Neither ho
 
 The misses stand in `signoff/pending` with their figures and causes.
 
-- Flat timing (`make flat-timing`, S-F14 with T-F8, sign-off's extraction) misses setup at SS by 61.25 ps on 21
-  output ports (`scan_out`, `rf_ready`) and hold at FF by 4.59 ps on 7 `eg_tdata` ports. The flat analysis
-  counts port budgets from the whole block's mean register arrival (637.1 ps at SS), well ahead of the base
-  strip's output registers, which the clock ECO pads up to the latest tile driver, while the top's own sign-off
-  counts from the top's registers and passes. A trial that ends every chain beside the scan pins (S-O7) took the
-  miss to 19.7 ps but missed the top's own hold by 2.1 ps and was not kept. The ECO does not yet repair the output
-  ports against both references. S-F12 passed flat timing with the same scripts on another placement.
-- Clock insertion 694.5 ps at SS against 590 ps, on sign-off's extraction (`make clock-insertion`, S-F14 with
-  T-F8). The latest sinks are the SRAM clock pins in the tiles, some 260 ps after their tile's pin. Six attempts
-  have missed it: three trunk designs, the tile's and spine's trees (runs/clock_c1_tile_spine_trees.rst), the base
-  feed folded beside its roots (S-F10) and the clock ECO (S-F12), which pads the earlier parts up to the latest
-  tile and cannot bring the latest sink earlier. The skew, 86.5 ps, meets its 100 ps.
+- Clock insertion 667.1 ps at SS against 590 ps, on sign-off's extraction (`make clock-insertion`, S-F15 with
+  T-F8). The latest sinks are the first pipe's table SRAMs in the tiles, some 265 ps after their tile's pin.
+  Seven attempts have missed it: three trunk designs, the tile's and spine's trees
+  (runs/clock_c1_tile_spine_trees.rst), the base feed folded beside its roots (S-F10), the clock ECO (S-F12),
+  which pads the earlier parts up to the latest tile and cannot bring the latest sink earlier, and the taps
+  driving the tile pins directly (S-F15). The skew, 89.3 ps, meets its 100 ps.
 - The flat checks read the sign-off command's extraction of each level, on which both levels are signed off and
   the top's ECOs repair. On the flow's own extraction the layouts of S-F12 missed flat setup by 45.4 ps at SS
-  and hold by 18.9 ps at FF; S-F14 was not timed on it. The two extractions differ by layer (the flow's gives M7
+  and hold by 18.9 ps at FF; S-F15 was not timed on it. The two extractions differ by layer (the flow's gives M7
   less capacitance and M6 more), and which is nearer the silicon was not examined. The tile's Liberty, with which
   the top was built and signed off, rests on the flow's.
 - The tile's global route after the clock tree ends 175 tracks over the derated capacity (T-F8), all at the
@@ -89,9 +78,6 @@ The misses stand in `signoff/pending` with their figures and causes.
   [runs/tile_o13_return_pins.rst](runs/tile_o13_return_pins.rst)). No target takes an allowance: the build goes on
   from the route, the detailed router leaves no violation, and `make tile-grt-overflow` fails `make signoff`.
   The top's global route ends at 0.
-- The top's ECO stopped with an error in its trim of hold buffers on one trial layout (S-O5): a path listed
-  before a buffer was taken out still held that buffer's pin. S-F14 does not meet this, and `flow/top/eco.tcl`
-  is not yet mended.
 - The register-block repairs leave two weaknesses that no test covers: a fabric reset shorter than the stated two
   `hclk` cycles can leave a snapshot request pending until the next fabric reset (review row 7.6), and the
   register marker's sixth-edge deadline (row 7.5) rests on reasoning. The bench's `fabric_snapshot` run finds the
@@ -110,25 +96,25 @@ The misses stand in `signoff/pending` with their figures and causes.
   drain ([tests/README.rst](tests/README.rst)). With `test_mode` high the mutants change the drain's order.
 - Keys sent in partition order (16 beats in a row to one tile) give 2.4153 tuples a cycle at `INTAKE_DEPTH` 8;
   the requirement bounds only this burst tolerance by the intake depth.
-- The block has 536,573 logic cells as routed (8 x 56,531 + 84,325 in S-F14 with T-F8, besides taps and fill)
+- The block has 530,322 logic cells as routed (8 x 56,531 + 78,074 in S-F15 with T-F8, besides taps and fill)
   and 352,211 after synthesis (8 x 39,012 + 40,115), against the requirements' about 194,000 as placed. Repair
   buffers are the largest class of the growth at both levels (*Sicklebill-PRT specification*, Size).
 
 ## Targets against measured results
 
 Slack is at the slow corner with 5% OCV and 30 ps setup uncertainty and rests on typical-only SRAM views, so
-it is an estimate. Every figure is from the clean-checkout `make signoff` of commit 5bd8466 (T-F8, S-F14)
+it is an estimate. Every figure is from the clean-checkout `make signoff` of commit 99808b2 (T-F8, S-F15)
 unless the row names another run. The flat figures and the clock are on the sign-off command's extraction of
 each level.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888 ps | tile +27.4 ps, top +4.4 ps (`in_tdata[16]`) on the tiles' views at sign-off; flat -61.25 ps on 21 output ports (fails) | T-F8, S-F14 |
-| hold at SS and FF | 8 ps uncertainty | tile +10.0 ps, top +10.6 ps (`in_tdata[53]`) (FF) at sign-off; flat +30.6 ps (SS), -4.59 ps (FF, 7 `eg_tdata` ports, fails) | T-F8, S-F14 |
-| scan shift at 100 MHz | setup and hold in every mode | top +120.9 ps flat at SS; lockup hops between `clk` and `hclk` timed against the 2.5 ns window, worst +1.22 ns; shift test passes at both edges of the window | S-F14 |
-| clock insertion, skew | 590 ps, 100 ps | 694.5 ps and 86.5 ps across both levels at SS; hclk skew 9.0 ps | S-F14 (`make clock-insertion`) |
+| core clock, setup at SS | 888 ps | tile +27.4 ps, top +4.4 ps on the tiles' views at sign-off; flat +4.17 ps | T-F8, S-F15 |
+| hold at SS and FF | 8 ps uncertainty | tile +10.0 ps, top +6.2 ps (`u_ingest.head_tuple[2]`, FF) at sign-off; flat +29.97 ps (SS), +10.01 ps (FF) | T-F8, S-F15 |
+| scan shift at 100 MHz | setup and hold in every mode | top +112.20 ps flat at SS, hold +10.01 ps flat at FF; lockup hops timed against the 2.5 ns window (worst +1.22 ns in S-F14); shift test passes at both edges of the window | S-F15 |
+| clock insertion, skew | 590 ps, 100 ps | 667.1 ps (fails) and 89.3 ps across both levels at SS; hclk skew 9.2 ps | S-F15 (`make clock-insertion`) |
 | port skew | 44.4 ps | tile 18.4 ps, top 13.7 ps | T-F8, S-F14 sign-off |
-| SLVT share of cells | at most 28% | tile 17.78%, top 13.95%, block 17.18% of logic cells as routed | T-F8, S-F14 (`make size-report`) |
+| SLVT share of cells | at most 28% | tile 17.78%, top 12.64%, block 17.02% of logic cells as routed | T-F8, S-F15 (`make size-report`) |
 | ingest to pool write, farthest tile | at most 11 cycles | 10 (fourth tuple of one beat), 7 (first) | `make latency` |
 | first drain read to egress | at most 8 cycles | 8 | `make latency` |
 | sustained rate, random keys | at least 3.96 tuples a cycle | 4.0000 | bench `workload` |
@@ -138,10 +124,10 @@ each level.
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.7% and 99.2% | T-F8, S-F14 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | tile 27 of 30, 20 of 20; top 28 of 30, 20 of 20; the tile's survivors proved equivalent in the functional mode (`make drain-order-proof`), one of the top's equal at the pipe's strobes (`make tail-read-proof`), the other (the snapshot synchroniser's third stage inverted) unanswered | T-F8, S-F14 sign-off |
 | static IR drop per rail | 3% (1.5% tile, 1.5% top) | tile 1.16% / 0.92%, top with the tiles' grids 1.15% / 1.04% (VDD / VSS) | T-F8, S-F14 sign-off |
-| global route overflow before detailed routing | 0 tracks | tile 175 (fails), top 0 | T-F8 (`make tile-grt-overflow`), S-F14 |
+| global route overflow before detailed routing | 0 tracks | tile 175 (fails), top 0 | T-F8 (`make tile-grt-overflow`), S-F15 |
 | DRC, LVS | clean | tile and top pass, the top's GDS with the tiles' layout merged (0 violations) | T-F8, S-F14 sign-off |
 | tile utilisation | 52% at the outline | 52.06% after placement | T-F8 (`make size-report`) |
-| cells | about 194,000 as placed | 536,573 logic cells routed, 352,211 synthesised | T-F8, S-F14 (`make size-report`) |
+| cells | about 194,000 as placed | 530,322 logic cells routed (8 x 56,531 + 78,074), 352,211 synthesised | T-F8, S-F15 (`make size-report`) |
 | SRAM macros | 88 | 88 (11 a tile) | `make size-report` |
 | outline | about 1:2.5 | die 414.72 x 1030.86 um, 427,518 um2, 1:2.49; tile 172.8 x 237.6 um, 41,057 um2 | S-F14, T-F8 |
 | channels between tiles | at most 12 um | 10.08 um | S-F14 |
