@@ -116,5 +116,6 @@ run, and ``signoff/pending`` lists it. The tile's overflow check and the clock i
 timing passed in all four sessions. The top's own sign-off met setup by 4.4 ps at SS and hold by 6.2 ps at FF
 (``u_ingest.head_tuple[2]``).
 
-Not run on S-F15: ``make handoff`` and its excerpts, the proofs of the surviving mutants, and the flat timing on
+``make handoff`` then passed in the same clone (676 s), and runs/handoff_reports.txt holds its excerpts.
+Not run on S-F15: the proofs of the surviving mutants, and the flat timing on
 the flow's own extraction. CI passed on commit 99808b2 in 531 s.

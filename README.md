@@ -35,7 +35,7 @@ record is [runs/top_f15_outside_register.rst](runs/top_f15_outside_register.rst)
 The top passed every item but its record check, which failed on the top's cell area (10,356 um2 against the
 recorded 10,831 um2 within 217), so the top's run ended SIGNOFF FAIL; the figure was not recorded again. Of the
 project's checks the tile's overflow check and the clock insertion failed and the others passed, flat timing
-among them, so the make ended with exit 2 after 1 hour 43 minutes. `make handoff` was not run on this commit.
+among them, so the make ended with exit 2 after 1 hour 43 minutes. `make handoff` then passed in the same clone.
 
 | piece of work | state |
 |---|---|
@@ -49,7 +49,7 @@ among them, so the make ended with exit 2 after 1 hour 43 minutes. `make handoff
 | flat timing across both levels | passes in both modes at both corners (S-F15) |
 | clock insertion and skew across both levels | skew 89.3 ps passes; insertion 667.1 ps fails against 590 ps |
 | size report, scan shift of both routed levels | pass; the top's shift test at both edges of the shift window |
-| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit 5bd8466 (S-F14, T-F8), not yet for S-F15: GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
+| hand-off views (`make handoff`) | built for both levels in the clean checkout of commit 99808b2 (S-F15, T-F8): GDS, LEF, Liberty of three corners, netlists, SPEF of each corner from sign-off's extraction, SDC, timing reports ([runs/handoff_reports.txt](runs/handoff_reports.txt)) |
 | release | release 1.1 (tag `v1.1`, S-F12 with T-F8) supersedes release 1.0 (`v1.0`, S-F11); neither is signed off, and S-F15 has no release |
 
 Release 1.1 is tag `v1.1` on commit b71d65a, whose layouts are S-F12 with T-F8; release 1.0 is tag `v1.0` on
@@ -174,10 +174,9 @@ run with their faults. `.ci/run` installs what it needs and calls it. `make tail
 (about 9 minutes), prove the top's surviving mutant equal to the design at the tail pipe's strobes, and `make
 drain-order-proof` and `make drain-order-proof-fault` (about 11 and 5 minutes) prove the tile's three.
 
-`.ci/run` passed on a clean checkout of commit 5bd8466, which holds every change of the register-block repairs,
-with an empty home folder in 577 seconds (10 minutes) on 15 cores, beside a clean-checkout `make signoff`, and
-on commit b7205a5, which adds the documents and run records of that sign-off, alone in 488 seconds. The last
-commit changes only the README.
+`.ci/run` passed on a clean checkout of commit 99808b2, which holds every change of the flow for S-F15, with an
+empty home folder in 531 seconds (9 minutes) on 15 cores, beside a clean-checkout `make signoff`. The later
+commits change only the documents, the run records, the pending list and the README.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
 14 cores each) and then the project's checks: the tile's global route overflow, and across the levels flat timing, clock insertion, size, the scan
@@ -186,8 +185,8 @@ sign-off runs extract, so they run after them. `SIGNOFF_RECORD=--record` records
 `runs/signoff.csv`, and `SIGNOFF_RECORD=--release` applies the release bars instead (a release compares its
 figures with that record, so it cannot write it). From a clean checkout of commit c5c32df the layouts of both
 levels took 34 minutes on 15 cores, the tile's sign-off 42 minutes, the top's 92, which is the time of the DRC
-of the merged GDS, and the project's checks 6. On commit 5bd8466 the whole command took 1 hour 51 minutes, with
-CI running beside it for its first 10 minutes, and `make handoff` after it 13 minutes.
+of the merged GDS, and the project's checks 6. On commit 99808b2 the whole command took 1 hour 43 minutes, with
+CI running beside it for its first 9 minutes, and `make handoff` after it 11 minutes.
 
 `make handoff` gathers every view that chip integration takes in `build/handoff`: the GDS of both levels (the
 top's with the tiles' own layout merged), the LEF of both levels, their Liberty at the slow, typical and fast
