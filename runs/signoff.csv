@@ -35,7 +35,7 @@ sicklebill,bench_tuples_per_cycle_partition_order,2.4153
 sicklebill,bench_tuples_per_cycle_spread,4
 sicklebill,bench_window_end_ns,5588.63
 sicklebill,bench_window_start_ns,2570.32
-sicklebill,cell_area_um2,10830.8
+sicklebill,cell_area_um2,10355.9
 sicklebill,core_area_um2,423067
 sicklebill,die_area_um2,427518
 sicklebill,excepted_endpoints,1437

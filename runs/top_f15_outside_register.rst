@@ -111,8 +111,9 @@ tile's layout, 4 for the top's and 14 jobs for each sign-off run:
 
 The top passed every sign-off item but its record check: the top's cell area fell from 10,831 to 10,356 um2,
 4.4% below the recorded figure against a 2% band, because the ECO now takes out more hold buffers and the
-layout needs fewer. The figure was not recorded again, so the top's sign-off does not give SIGNOFF PASS in this
-run, and ``signoff/pending`` lists it. The tile's overflow check and the clock insertion failed as before; flat
+layout needs fewer. The top's sign-off therefore does not give SIGNOFF PASS in this run, and ``signoff/pending`` lists it.
+Afterwards ``signoff run --only placement --record`` on the same layout wrote 10,355.9 um2 to
+runs/signoff.csv; no whole sign-off run has been made against the new record. The tile's overflow check and the clock insertion failed as before; flat
 timing passed in all four sessions. The top's own sign-off met setup by 4.4 ps at SS and hold by 6.2 ps at FF
 (``u_ingest.head_tuple[2]``).
 

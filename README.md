@@ -33,7 +33,8 @@ the flow's timing and clock ECOs are stages of every `make signoff`.
 Plain `make signoff` ran as one command from a clean checkout of commit 99808b2 and gave the figures below (the
 record is [runs/top_f15_outside_register.rst](runs/top_f15_outside_register.rst)). The tile gave SIGNOFF PASS.
 The top passed every item but its record check, which failed on the top's cell area (10,356 um2 against the
-recorded 10,831 um2 within 217), so the top's run ended SIGNOFF FAIL; the figure was not recorded again. Of the
+recorded 10,831 um2 within 217), so the top's run ended SIGNOFF FAIL. `signoff run --only placement --record`
+on that layout then wrote the new figure to `runs/signoff.csv`; no whole sign-off run has been made against it. Of the
 project's checks the tile's overflow check and the clock insertion failed and the others passed, flat timing
 among them, so the make ended with exit 2 after 1 hour 43 minutes. `make handoff` then passed in the same clone.
 
