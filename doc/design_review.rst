@@ -362,7 +362,7 @@ overflows its derated capacity where the logic column crosses the strip, and the
      - medium
      - In shift ``hclk``'s edge lies within 2.5 ns of ``clk``'s. The shift constraints time every hop against
        that window and keep their exceptions to the functional crossings.
-     - sign-off's shift slack (worst hop +1.22 ns at SS, S-F14); ``make top-scan-shift`` at both edges of
+     - sign-off's shift slack (worst hop +1.26 ns at SS, S-F15); ``make top-scan-shift`` at both edges of
        the window
    * - 7.4
      - With ``hresetn`` asserted well ahead of an ``hclk`` edge and a reset wire near its bound, the reset was

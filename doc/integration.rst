@@ -8,19 +8,19 @@ refill, ``clk`` and ``rst_n`` sit. The rules at the ports are in *Sicklebill-PRT
 and clock plan in *Sicklebill-PRT specification*. Here we give what the chip needs to place, clock, reset,
 power and test the block.
 
-The figures come from S-F14 for the top and T-F8 for the tile, in the clean-checkout ``make signoff`` and
-``make handoff`` of commit 5bd8466, unless a figure names another run. Each level passes the sign-off command on
-its own, and the flat timing across both levels on output ports and the clock insertion miss their limits (see
-Not yet delivered). Slack is at SS with 5% OCV and
-30 ps setup uncertainty, and every figure that passes through the tiles' SRAMs rests on their typical-only
-views, so it is an estimate.
+The figures come from S-F15 for the top and T-F8 for the tile, in the clean-checkout ``make signoff`` and
+``make handoff`` of commit 99808b2, unless a figure names another run. Each level passes the sign-off command,
+the top in a whole run on that database, and flat timing across both levels passes in both modes at both
+corners. The clock insertion misses its limit (see Not yet delivered). Slack is at SS with 5% OCV and 30 ps
+setup uncertainty, and every figure that passes through the tiles' SRAMs rests on their typical-only views, so
+it is an estimate.
 
 
 Outline and pins
 ================
 
 The block is 414.72 x 1030.86 um, the outline set at RTL freeze (*Sicklebill-PRT specification*, Floorplan),
-and the LEF of the signed-off run is the one to place.
+and the LEF handed off is the one to place.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ Its supply pins are the straps of its grid:
 The chip's grid must meet the M9 straps where the LEF gives them. Static IR drop is limited to 3% per rail from
 the block's pins, split as 1.5% in the tiles and 1.5% at the top, and the chip's drop down to the pins comes on
 top of that. The measured drops are 1.16% on ``VDD`` and 0.92% on ``VSS`` in the tile (T-F8), and 1.15% and 1.04%
-at the top with the tiles' grids merged and each tile's own power (S-F14).
+at the top with the tiles' grids merged and each tile's own power (S-F15).
 
 The analysis takes 3 mW for each ``fakeram_256x128`` and 1 mW for each other macro. A tile holds eight
 ``fakeram_256x128``, one ``fakeram7_256x32`` and two ``fakeregfile_32x46``, 27 mW, so the block's 88 macros
@@ -257,8 +257,8 @@ and 6 (``j >= 8``), then through its share of the spine flops to ``scan_out[j]``
 the two stages of the ``rst_n`` synchroniser.
 
 - The chains hold 7,915 to 7,987 flops, four tile chains of 1,776 flops each and the rest in the spine
-  (S-F14 with T-F8), so a load takes about 80 us at 100 MHz.
-- Chains 2, 5, 7, 9, 11, 12, 14 and 15 return the complement of what was shifted in, because the ASAP7 scan flop
+  (S-F15 with T-F8), so a load takes about 80 us at 100 MHz.
+- Chains 0, 4, 5, 6, 7 and 9 to 15 return the complement of what was shifted in, because the ASAP7 scan flop
   has only an inverted output.
 - A chain that passes between ``clk`` and ``hclk`` registers does so through a lockup latch (32 in the spine, 125
   in each tile). In shift both clocks run at 100 MHz from the tester's clock, and the rising edge of ``hclk``
@@ -266,13 +266,13 @@ the two stages of the ``rst_n`` synchroniser.
   clock is low, so at half a period between the two clocks the bit taken, and the chain's length, would depend
   on skew. The shift constraints time every hop between the two domains against that window, and the shift
   test of the routed top passes at both of its edges, with ``hclk`` 2.5 ns behind and 2.5 ns ahead of ``clk``
-  (``make top-scan-shift``, S-F14).
+  (``make top-scan-shift``, S-F15).
 
 Only the functional and shift modes are timed, so capture timing for ATPG is not part of this delivery. In shift
 mode a released ``rst_n`` raises the synchroniser's output directly, so its stages' clear has no removal check
-there. Flat shift timing of S-F14 on sign-off's extraction meets setup by 120.9 ps at SS and misses hold at FF by
-4.59 ps on the same seven ``eg_tdata`` ports as in functional mode. The hops between the domains meet setup by
-1.22 ns at SS against the window.
+there. Flat shift timing of S-F15 on sign-off's extraction meets setup by 112.20 ps at SS and hold by 10.01 ps
+at FF. In the top's sign-off the hops between the domains meet setup against the window by 1.26 ns at SS
+and 1.66 ns at FF.
 
 
 Spine trunks
@@ -327,7 +327,7 @@ summary of its reports into the run records.
    * - GDS
      - the tile, and the block with the tile's own layout merged in its eight places. The kit has no layout for
        the SRAM macros, so they stay empty cells. The merge reads the library cells of the kit's GDS and of the
-       tile's, so 259 of them hold each shape twice over the same geometry (S-F12).
+       tile's, so 259 of them hold each shape twice over the same geometry.
    * - LEF
      - the block, 1,366 pins (1,364 signal and two supply) and the obstructions above; the tile, 172.8 x
        237.6 um with 1,171 signal pins on M4, its supply pins on M6, and M1 to M6 blocked
@@ -365,12 +365,14 @@ and ``rf_ready``. The models leave out the exceptions with ``-through`` or ``-to
 Not yet delivered
 =================
 
-- The block is not signed off as a whole. Each level passes the sign-off command (T-F8, S-F14), but the flat
-  timing misses on output ports, as given under Port budgets, and the clock misses the insertion limit, as given
-  under Clocks.
+- The block is not signed off. Each level passes the sign-off command (T-F8, S-F15) and flat timing passes,
+  but two of the project's checks fail. The clock misses the insertion limit, as given under Clocks, because
+  the latest sinks, the first pipe's tail-table SRAMs in each tile, are clocked some 265 ps after the tile's
+  clock pin. The tile's global route after the clock tree ends 175 tracks over its derated capacity against
+  0, at the lower edge of the pipe strip in front of bank 0. The detailed router leaves no violation there.
 - The flow's own extraction and the sign-off command's differ by layer (the flow's gives M7 less capacitance
   and M6 more). The hand-off carries sign-off's, on which both levels are signed off and the top was repaired,
-  and on it the hand-off's timing of the top meets setup at SS by 3.8 ps and hold at FF by 10.3 ps (S-F14). On
-  the flow's extraction the top of S-F12 missed setup at SS by 32.9 ps on 713 endpoints (``rf_data[6]`` into the
-  refill register); S-F14 was not timed on it. Which extraction is nearer the silicon was not
-  examined, and the tile's Liberty rests on the flow's.
+  and on it the hand-off's timing of the top meets setup at SS by 4.45 ps and hold at FF by 7.00 ps. On the
+  flow's extraction the top of S-F12 missed setup at SS by 32.9 ps on 713 endpoints (``rf_data[6]`` into the
+  refill register), and S-F15 was not timed on it. Which extraction is nearer the silicon was not examined,
+  and the tile's Liberty rests on the flow's.

@@ -571,7 +571,7 @@ tree exists. Figures rest on typical-only SRAM views and are estimates.
      - 414.7 x 1030.9 um
    * - S-F15
      - sicklebill
-     - clean-checkout make signoff (99808b2), all sign-off items pass but the record (cell area); flat timing passes
+     - clean-checkout make signoff (99808b2), all sign-off items pass but the record (cell area); flat timing passes; a whole top sign-off on its database against the new record gives SIGNOFF PASS
      - +4.4 (sign-off), +4.17 (flat)
      - 0 (flat)
      - +6.2 (sign-off, FF), +10.01 (flat, FF)

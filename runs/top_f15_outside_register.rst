@@ -120,3 +120,57 @@ timing passed in all four sessions. The top's own sign-off met setup by 4.4 ps a
 ``make handoff`` then passed in the same clone (676 s), and runs/handoff_reports.txt holds its excerpts.
 Not run on S-F15: the proofs of the surviving mutants, and the flat timing on
 the flow's own extraction. CI passed on commit 99808b2 in 531 s.
+
+Whole sign-off of the top against the new record
+================================================
+
+``signoff run signoff/sicklebill.toml -j 14`` ran once more, in full, on the same clone and build folder, so on
+the S-F15 database of that ``make signoff``, with the configuration of commit e51d509. That commit differs from
+99808b2 only in documents, run records and the pending list, and its runs/signoff.csv holds the cell area
+recorded from this layout. Nothing was rebuilt. The run took 3,681 s, 3,673 of them in the DRC of the merged
+GDS:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 262 s
+   PASS  drc          3 of 3 items passed, 3673 s
+   PASS  record       28 of 28 items passed, 0 s
+   figures: ... cell_area_um2=10356 ... setup_slack_ns=0.004403 hold_slack_ns=0.006241 ...
+   SIGNOFF PASS sicklebill: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff exit 0 after 3681 s
+
+Every item gave the figures of the first run (setup +4.4 ps at SS, hold +6.2 ps at FF), and the record check
+now passes, so the top of S-F15 gives SIGNOFF PASS and ``top_record`` leaves ``signoff/pending``. The lock
+check does not apply in that clone, which has no locked limits beside it; the project's limit files were
+compared with the locked ones in the working checkout and are the same. The sign-off of S-F15 in the table of
+targets (port skew, coverage, mutants, IR drop, DRC and LVS) is this layout's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - T-F8
+     - S-F15
+   * - port skew, worst corner
+     - 18.4 ps (SS)
+     - 15.7 ps (FF), 10.2 ps at SS
+   * - static IR drop, VDD and VSS
+     - 1.16%, 0.92%
+     - 1.15%, 1.04%
+   * - lines and branches covered
+     - 100%, 100%
+     - 99.7%, 99.2%
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - DRC violations judged, LVS
+     - 0, pass
+     - 0, pass
+   * - worst hop between ``clk`` and ``hclk`` in shift, setup
+     - 
+     - +1.26 ns (SS), +1.66 ns (FF)
+
+The project's checks were not run again, since the database did not change, and the design stays unsigned on
+the clock insertion and the tile's overflow.
+
