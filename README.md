@@ -40,7 +40,7 @@ them, and `make handoff` then passed in the same clone.
 | specification, interface, integration notes, bus plan, review table | closed; review rows 7.1 to 7.6 cover the register-block repairs and their review |
 | reference model, RTL of both levels, self-checking testbench | closed; every run passes at both levels, twelve at the top with `fabric_snapshot` among them |
 | latency test, four-state reset test, request race test | closed; the first two pass in `make signoff`, and `make request-race` with its fault run in CI |
-| CI (`make ci`) | closed; passes on a clean checkout with an empty home folder in 531 seconds (commit 99808b2) |
+| CI (`make ci`) | closed; passes on a clean checkout with an empty home folder in 472 seconds (commit 3581282) |
 | layout of both levels on the outline set at RTL freeze | done (T-F8, S-F15); the top's global route ends at 0, the tile's 175 tracks over, which `make tile-grt-overflow` fails against 0 |
 | sign-off of the tile | SIGNOFF PASS (T-F8) |
 | sign-off of the top | SIGNOFF PASS (S-F15) |
@@ -172,9 +172,9 @@ run with their faults. `.ci/run` installs what it needs and calls it. `make tail
 (about 9 minutes), prove the top's surviving mutant equal to the design at the tail pipe's strobes, and `make
 drain-order-proof` and `make drain-order-proof-fault` (about 11 and 5 minutes) prove the tile's three.
 
-`.ci/run` passed on a clean checkout of commit 99808b2, which holds every change of the flow for S-F15, with an
-empty home folder in 531 seconds (9 minutes) on 15 cores, beside a clean-checkout `make signoff`. The later
-commits change only the documents, the run records, the pending list and the README.
+`.ci/run` passed on a clean checkout of commit 3581282 with an empty home folder in 472 seconds (8 minutes) on
+15 cores. Commit 99808b2 holds every change of the flow for S-F15, and the later commits change only the
+documents, the run records, the pending list, the picture and the README.
 
 `make signoff` takes both levels from their sources to GDS, runs the sign-off command on each (the tile first,
 14 cores each) and then the project's checks: the tile's global route overflow, and across the levels flat timing, clock insertion, size, the scan
